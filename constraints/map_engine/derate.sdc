@@ -1,0 +1,15 @@
+# =============================================================================
+# derate.sdc : map_engine on-chip variation
+# =============================================================================
+
+# Cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros have a typical view only, so they take 10% each way.
+foreach macro {fakeram_256x64 fakeram7_128x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+}

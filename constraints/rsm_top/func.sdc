@@ -1,0 +1,6 @@
+# =============================================================================
+# func.sdc : rsm_top functional mode
+# =============================================================================
+
+source [file join [file dirname [info script]] drive.sdc]
+source [file join [file dirname [info script]] functional.sdc]

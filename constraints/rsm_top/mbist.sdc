@@ -1,0 +1,8 @@
+# =============================================================================
+# mbist.sdc : rsm_top memory-test mode
+# =============================================================================
+
+# The memory test runs on clk at full rate, and its controller selects the
+# wrapper paths from registers, so the ports see the functional constraints.
+source [file join [file dirname [info script]] drive.sdc]
+source [file join [file dirname [info script]] functional.sdc]

@@ -1,0 +1,100 @@
+# =============================================================================
+# map_engine.toml : sign-off of the mapping-engine partition
+# =============================================================================
+
+include = "signoff/map_engine.limits.toml"
+design  = "designs/map_engine.json"
+
+[files]
+synth = "build/map_engine/1_synth.v"
+def   = "build/map_engine/final.def"
+gds   = "build/map_engine/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/map_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/map_engine/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/map_engine/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/map_engine/mbist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# Scan chains at 200 MHz: the tester's 2.5 ns and the spine ahead of scan_in,
+# the falling-edge lockup latch behind scan_out
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift", "capture"]
+output_ns = [0.0, 2.0]
+
+# Every other port faces a register of the top across the channel
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The kit ships no model of this macro.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops, lockup latches and chain wiring are added after placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released through the partition's own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "core reset from the tester, through the same synchronizer, which scan leaves out of the chains"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The partition is fed over its M6 straps, which are its supply pins.
+# power.sources, if any, go here once the grid is built.
