@@ -1,0 +1,37 @@
+# =============================================================================
+# tools.mk : tool commands of the implementation flow
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Programs
+# -----------------------------------------------------------------------------
+
+SYNTH_EXE   ?= gatesyn
+ROUTER_EXE  ?= laypnr
+VIEWER_EXE  ?= openroad
+
+# -----------------------------------------------------------------------------
+# Commands
+# -----------------------------------------------------------------------------
+
+# $(call synth_cmd,LOG)
+synth_cmd   = $(SYNTH_EXE) tools/synth.tcl > $(1) 2>&1
+
+# $(call router_cmd,SCRIPT,LOG)
+router_cmd  = $(ROUTER_EXE) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# The picture needs Qt without a display.
+# $(call viewer_cmd,SCRIPT,LOG)
+viewer_cmd  = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# -----------------------------------------------------------------------------
+# Versions
+# -----------------------------------------------------------------------------
+
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTH_EXE) --version
+	@$(ROUTER_EXE) -version
+	@poppy --version
+	@eqcheck --version
+	@$(VIEWER_EXE) -version
