@@ -1,0 +1,116 @@
+# =============================================================================
+# pdn.tcl : power grid of rsm_top up to the bump mesh
+# =============================================================================
+
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/rsm_top/config.tcl
+
+open_stage 2_floorplan
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Monitor bump windows
+# -----------------------------------------------------------------------------
+
+# The keep-out's routing blockage gives the monitor's centre, which is a bump
+# site. That site and the next one north get no M8 or M9 strap.
+set scale [[block] getDbUnitsPerMicron]
+set monitor {}
+foreach obstruction [[block] getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+    set monitor [$obstruction getBBox]
+  }
+}
+if {$monitor eq ""} {
+  error "no monitor keep-out on M7"
+}
+set site_x [expr {([$monitor xMin] + [$monitor xMax]) / 2.0 / $scale}]
+set site_y [expr {([$monitor yMin] + [$monitor yMax]) / 2.0 / $scale}]
+foreach y [list $site_y [expr {$site_y + $bump_pitch}]] {
+  block_routing {M8 M9} \
+    [expr {$site_x - $bump_window / 2}] [expr {$y - $bump_window / 2}] \
+    [expr {$site_x + $bump_window / 2}] [expr {$y + $bump_window / 2}]
+}
+
+# Bump sites for the drop analysis, alternating VDD and VSS along both axes,
+# with the monitor's site on VDD and its two sites left out.
+set die        [[block] getDieArea]
+set die_width  [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set first_i    [expr {-int(floor(($site_x - $bump_pitch / 2) / $bump_pitch))}]
+set first_j    [expr {-int(floor(($site_y - $bump_pitch / 2) / $bump_pitch))}]
+set handle [open $reports/3_pdn_bumps.rpt w]
+puts $handle [format "%-4s %10s %10s" net x_um y_um]
+for {set i $first_i} {$site_x + $i * $bump_pitch < $die_width} {incr i} {
+  for {set j $first_j} {$site_y + $j * $bump_pitch < $die_height} {incr j} {
+    if {$i == 0 && ($j == 0 || $j == 1)} {
+      continue
+    }
+    set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+    puts $handle [format "%-4s %10.3f %10.3f" $net [expr {$site_x + $i * $bump_pitch}] [expr {$site_y + $j * $bump_pitch}]]
+  }
+}
+close $handle
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+# Rails, M5 and M6 as in the partitions, M7 straps over the whole die that
+# also reach the partitions' M6 pins, and the M8 and M9 mesh under the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.400 -pitch 10.000 -offset 2.500
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.400 -pitch 10.000 -offset 2.500
+
+# Cut pitches above M5 keep the via arrays within the deck's cut spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+
+# The partition's supply pins are its M6 straps, reached by the M7 straps.
+define_pdn_grid -name partition -macro -cells [list $partition_master] -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# -----------------------------------------------------------------------------
+# Spine SRAMs
+# -----------------------------------------------------------------------------
+
+define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe  -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 0.540
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+close_stage 3_pdn
