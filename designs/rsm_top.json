@@ -81,7 +81,17 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist",
+      "+test=regs",
+      "+test=refill",
+      "+test=resets",
+      "+test=dr04",
+      "+test=dr05",
+      "+test=dr06",
+      "+test=dr12",
+      "+test=dr13",
+      "+test=dr15"
     ]
   },
   "spec": "doc/plan.rst",
