@@ -675,28 +675,29 @@ runs are listed below.
 =================== ================================================================== ============
 Run                 Stimulus and checks                                                Covers
 =================== ================================================================== ============
-``workload``        Peak workload on all four channel groups with buckets of several
-                    rows, so that the index is read every cycle
-``mbist``           Runs started from AXI and from the TAP, refused starts while busy, DR-05
-                    an AXI start within 40 ns of a TAP Capture-DR, and both result
-                    copies
-``registers``       Every register, refused and unlisted writes, and strobes other
-                    than 4'b1111
-``tap``             IDCODE, BYPASS and an unlisted instruction
-``refill``          A full index image, beats while not armed, and arming during a     DR-07
-                    2,048-row bucket
-``reset_core``      ``rst_n`` alone in mid-traffic, at refill beat 1,000 with the      DR-05,
-                    sender going on, and after a TAP-started run, with accesses at the DR-07, DR-10
-                    first accepting edges
-``reset_axi``       ``axi_aresetn`` alone during a transfer, and an access at edge 4   DR-10
-``reset_tap``       ``trst_n`` alone after a TAP-started run, which starts no run      DR-05, DR-10
-``seed_forwarding`` Events of one slot at distances of 1, 2 and 3 cycles, and slots 5, DR-04
+``workload``        Index loaded over the refill port, 128 reads on 32 channels in all
+                    four groups with buckets of several rows, so that the index is
+                    read every cycle, and ``dec_ready`` low one cycle in ten
+``mbist``           Runs started from AXI and from the TAP, both result copies, and
+                    memories at zero afterwards
+``regs``            Every register, refused and unlisted writes, strobes other than
+                    4'b1111, IDCODE, BYPASS and unlisted instructions
+``refill``          A full index image, beats while not armed, arming during a         DR-07
+                    2,048-row bucket, and ``rst_n`` at refill beat 1,000 with the
+                    sender going on
+``resets``          Each reset alone in mid-traffic, with event, refill and AXI        DR-10
+                    accesses at the first accepting edges
+``dr04``            Events of one slot at distances of 1, 2 and 3 cycles, and slots 5, DR-04
                     9, 5, 9 in consecutive cycles
-``slot_pressure``   17 reads in one group with ``dec_ready`` low for 1,000 cycles,     DR-06
+``dr05``            Each reset alone after a TAP-started run, which starts no run, and DR-05
+                    an AXI start within 40 ns of a TAP Capture-DR
+``dr06``            17 reads in one group with ``dec_ready`` low for 1,000 cycles,     DR-06
                     then a core reset in mid-traffic
-``reads``           A reverse-strand read made from a code sequence by the bench's own DR-12, DR-13
-                    index builder, and back-to-back reads on one channel
-``interlocks``      Memory test starts refused while armed, enabled or with a slot     DR-15
+``dr12``            Reverse-strand and forward reads made from a code sequence by the  DR-12
+                    bench's own index builder, independently of the model
+``dr13``            A start on a channel whose read is undecided, and three starts in  DR-13
+                    a row on one channel
+``dr15``            Memory test starts refused while armed, enabled or with a slot     DR-15
                     open, and arming and enable refused while the test is busy
 =================== ================================================================== ============
 

@@ -1,0 +1,266 @@
+.. ===========================================================================
+.. checks.rst : own checks of floorplan, reset and SLVT share
+.. ===========================================================================
+
+=============================
+Jelep-RSM own checks
+=============================
+
+The sign-off command measures timing, drop, electrical rules, DRC and LVS.
+Three targets of Jelep-RSM lie outside it, and the project measures them with
+scripts of its own: the floorplan rules of the Jelep-RSM specification,
+section 8, control outputs that are known after reset, and the share of SLVT
+cells. Each check reads what the flow wrote under ``build/``, prints one
+``PASS`` or ``FAIL`` line for each level it covers and exits non-zero on a
+failure. A missing input, a line that cannot be read, a tool that stops or a
+run that ends without a verdict is a failure. Every check runs on at most four
+threads and takes a few seconds. Its bad-input run, a ``-fault`` target,
+builds a damaged copy of a real input under ``build/checks/`` and passes only
+when the check fails on it and names each fault that was put in.
+
+1 Floorplan check
+=================
+
+1.1 Rules
+---------
+
+``tests/floorplan/check_floorplan.tcl`` runs in the router on the placed DEF
+of a level (``5_place.def``), with the kit's LEFs and, at the top, the
+partition's LEF. It finds every object by query in the database and reads the
+level's flow settings (``flow/<level>/config.tcl``) in an interpreter of its
+own. The targets below are written into the script, so a changed setting is
+caught rather than followed.
+
+========== ========================================================================================
+Level      Rule
+========== ========================================================================================
+partition  Flow setting ``utilization`` is 0.63.
+partition  Starting utilization is 63% within the flow's rounding (section 1.2).
+partition  The floorplan stage's own figures in ``logs/2_floorplan.log`` agree with the database.
+partition  16 ``fakeram_256x64`` inside the core, in four columns of four, columns from west to
+           east MY, R0, MY, R0, with pins on the east, west, east and west edge.
+partition  2 ``fakeram7_128x64`` inside the core.
+partition  Every signal port on the east edge of the die, and the flow setting ``pin_edge`` is
+           ``right``.
+top        Four ``map_engine`` instances, ``u_engine0`` north-west and ``u_engine2`` south-west
+           in R0, ``u_engine1`` north-east and ``u_engine3`` south-east in MY, every signal pin
+           of each on the edge facing the spine.
+top        The channel between the north and south partitions is 0 to 12 um on both sides.
+top        One hard placement blockage of 40 x 40 um, covered by routing obstructions on M1 to
+           M7, inside the spine, in the south half, centred within 1 um of the spine's middle
+           in x and within 5 um of the middle of the south half in y.
+top        No instance overlaps the keep-out.
+top        8 ``fakeram7_256x256`` in the spine in two columns of four, the west column with its
+           pins on the east edge and the east column on the west edge.
+top        2 ``fakeram7_2048x39`` back to back in the north half of the spine, above the
+           keep-out, less than 1 um apart, the west one with pins on its west edge and the east
+           one on its east edge.
+top        Ports ``ev_*`` and ``refill_*`` on the north edge, every other signal port on the
+           south edge, all within the spine, and the flow setting ``north_ports`` names the same.
+both       Flow settings route signals up to M6 in the partition and M7 at the top, clocks and
+           pins no higher.
+both       Once the level is routed, no signal wire or via lands above M6 in the partition or
+           M7 at the top.
+========== ========================================================================================
+
+The pin side of a macro or partition is taken from its placed pin shapes. A
+shape within 1 um of the instance's west or east edge counts for that edge,
+and every signal pin must count for the same one.
+
+1.2 Starting utilization
+------------------------
+
+Starting utilization is the synthesized cell area with scan flip-flops plus
+the macro area, over the core area. The check takes the cells of
+``1_synth.v`` at their LEF area. A flip-flop that the placed design holds as a
+scan flip-flop counts at the area of its scan twin of the same drive and
+flavour, so flip-flops left out of the chains keep their own area. The macro
+and core areas come from the placed design.
+
+The flow fixes the core height and takes the width up to a whole step of
+``width_step`` (0.432 um), so the starting utilization lies between
+63% x (W - 0.432) / W and 63%, where W is the core width. For the 195.70 um
+core that is 62.861% to 63.000%.
+
+1.3 Limits
+----------
+
+The floorplan stage prints its figures in its log and writes no report under
+``reports/``, so the log's ``outline:`` line is the one compared. The check
+does not look at the bank order inside a column, the directories' height in
+the north half, the bump windows in M8 and M9 or the placement strips of the
+spine. Wires are checked on the newer of ``final.def`` and ``8_droute.def``.
+Until a level is routed its wires are not checked, and the check says so in
+its output.
+
+1.4 Running
+-----------
+
+``make check-floorplan`` checks both levels. ``FLOORPLAN_STAGE`` selects another
+placed DEF (``6_cts`` for example). The log of each level is
+``build/checks/floorplan/<level>.log``.
+
+2 Reset check
+=============
+
+2.1 Bench
+---------
+
+``tests/xcheck/map_engine_reset.sv`` and ``tests/xcheck/rsm_top_reset.sv`` run the
+synthesized netlist of their level in the simulator, in four states and without
+timing. At the top the partitions are black boxes, so the partition's own
+synthesized netlist stands in for all four. The cell models are the kit's RVT
+models, repeated under the LVT and SLVT names, with 10 ps on every register
+output, because the netlists have no clock buffers and a register that changes
+in the time step of its edge would race the registers it feeds. The SRAMs use
+the behavioural models of ``tb/models/``.
+
+Every register starts unknown. All resets are asserted at time 0 with every
+clock running, and the inputs are idle throughout. Ready inputs are held low,
+so that a valid output without its reset would keep its unknown value. The
+settings of the two benches are listed below.
+
+====================== ============================= ==================================================
+Setting                ``map_engine``                ``rsm_top``
+====================== ============================= ==================================================
+Clocks                 ``clk`` 714.3 ps              ``clk`` 714.3 ps, ``axi_clk`` divided by two and
+                                                     aligned, ``tck`` 20 ns unrelated to ``clk``,
+                                                     ``scan_clk`` low
+Reset                  ``rst_n`` for 16 cycles       ``rst_n``, ``axi_aresetn`` and ``trst_n`` for 64
+                                                     cycles of ``clk`` (two rising edges of ``tck``)
+Idle inputs            ``hit_valid`` 0,              ``ev_valid``, ``refill_valid``, AXI valids 0,
+                       ``dec_ready`` 0,              ``dec_ready``, ``axi_bready``, ``axi_rready`` 0,
+                       ``mbist_start`` 0, chain      ``tms`` 1, ``tdi`` 0
+                       length 6, drift 2
+Test inputs            ``test_mode``, ``scan_en``,   ``test_mode``, ``scan_en``, ``scan_in`` 0
+                       ``scan_in`` 0
+Run after the release  320 cycles                    320 cycles
+====================== ============================= ==================================================
+
+2.2 Control outputs
+-------------------
+
+The control outputs are the ready and valid outputs, the done flags and
+``tdo``. Data outputs (``dec_data``, ``mbist_fail``, ``axi_bresp``,
+``axi_rdata``, ``axi_rresp``) are qualified by a valid or done flag and are not
+checked, and ``scan_out`` is tied low.
+
+=============== ==============================================================================
+Level           Control outputs
+=============== ==============================================================================
+``map_engine``  ``hit_ready``, ``dec_valid``, ``mbist_done``, ``clear_done``
+``rsm_top``     ``ev_ready``, ``refill_ready``, ``dec_valid``, ``axi_awready``, ``axi_wready``,
+                ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``, ``tdo``
+=============== ==============================================================================
+
+Every control output must be known at every falling edge of ``clk`` from the
+fourth rising edge after the reset is asserted, through the reset and the 320
+cycles after its release. The bench also prints the edge from which each
+output is known and notes which ones are unknown before the first edge, which
+shows that the run starts from X.
+
+A run in which the design never leaves reset proves nothing, so the partition
+bench also requires ``hit_ready`` to rise after the release and the top bench
+requires ``ev_ready`` and ``axi_awready`` to rise.
+
+2.3 Limits
+----------
+
+Only idle inputs are applied, so a register that becomes unknown through
+traffic is not seen, and each reset is applied with the others, not alone.
+The netlist is the synthesized one, without scan chains, repair buffers or
+the clock tree, and it runs without delays. The SRAM models start with random
+contents rather than X, so an unknown that only an unread SRAM could carry is
+not seen. A register whose next state does not depend on itself recovers from
+X one edge after its inputs are known, so the check finds a missing reset only
+where it leaves an output unknown.
+
+2.4 Running
+-----------
+
+``make check-x`` runs both levels. The file list and log of each run are in
+``build/checks/xcheck/<level>/``.
+
+3 SLVT share
+============
+
+3.1 Count
+---------
+
+``tests/vt/vt_share.py`` counts the standard cells of each level's last
+netlist by the suffix of their cell names: ``_SL`` is SLVT, ``_L`` LVT and
+``_R`` RVT. The last netlist is the newest of ``final.v``, ``8_droute.def``,
+``7_groute.def``, ``6_cts.def`` and ``5_place.def`` in the level's build
+folder. Macros, the partition instances at the top, taps, fillers and decaps
+are not counted. A component or statement that is neither a kit cell nor a
+known macro or block stops the check.
+
+The share is reported for the partition, for the top's own cells and for the
+whole design, which counts the top's cells and each partition instance found
+in the top's netlist. The check fails when any of the three exceeds 28%.
+
+3.2 Running
+-----------
+
+``make check-vt`` prints a table of the counts and the verdict.
+``tests/vt/vt_share.py --netlist LEVEL=PATH`` counts another netlist in place of
+a level's last one.
+
+4 Results
+=========
+
+The checks were run as ``make check-floorplan``, ``make check-x`` and
+``make check-vt`` on the layouts listed below. Figures of a level change
+whenever its flow runs again.
+
+=============== ======================================================================================
+Check           Result
+=============== ======================================================================================
+Floorplan,      PASS, 15 checks on ``5_place.def``, wires on ``final.def``. Starting utilization
+partition       62.907% (cells 12,239.6 um2 with 15,248 scan flip-flops, macros 11,958.1 um2, core
+                195.70 x 196.56 um). Bank columns at x 1.080, 46.116, 116.964 and 162.000 um. 391
+                ports on the east edge. 96,058 routed signal nets, highest layer M6.
+Floorplan, top  PASS, 15 checks on ``5_place.def``, not routed. Channel 10.8 um on both sides.
+                Keep-out centred at 286.04, 104.22 um. 652 ports in place.
+Reset,          PASS. Every control output known from the first edge of the reset, ``hit_ready``
+partition       high after edge 259 past the release.
+Reset, top      PASS. Every control output known from the first edge of the reset, ``tdo`` from
+                time 0. ``ev_ready`` high after edge 3 and ``axi_awready`` after edge 5 of ``clk``
+                past the release.
+SLVT share      PASS. Partition 20.24% of 94,259 cells (``final.v``), top 12.10% of 67,783
+                cells (``6_cts.def``), design 19.00% of 444,819 cells.
+=============== ======================================================================================
+
+5 Bad inputs
+============
+
+Each check was run on damaged copies of real inputs, as the targets below
+make them, and failed on each fault as listed.
+
+=========================== ================================================= ===========================================
+Target                      Damaged copy                                      Check output
+=========================== ================================================= ===========================================
+``check-floorplan-fault``   Partition ``5_place.def`` with its first          ``FAIL floorplan map_engine: 2 of 14
+                            ``fakeram_256x64`` (``g_bank[0]``, column 0)      checks failed``: bank column 0 holds MY
+                            mirrored to R0 and ``hit_valid`` moved to the     and R0 with pins east and west, and
+                            west edge                                         ``hit_valid`` is off the east edge
+``check-floorplan-fault``   Top ``5_place.def`` with ``u_engine0`` mirrored   ``FAIL floorplan rsm_top: 2 of 15 checks
+                            to MY and ``ev_valid`` moved to the south edge    failed``: ``u_engine0`` is MY with its
+                                                                              pins west, and ``ev_valid`` is astray
+``check-floorplan-fault``   Partition ``final.def`` with one M6 segment of    ``FAIL floorplan map_engine: 1 of 15
+                            net ``_000115_`` moved to M7                      checks failed``: highest layer M7,
+                                                                              1 net above M6
+``check-x-fault``           Partition ``1_synth.v`` in which the register     ``FAIL xcheck map_engine: 1 of 5 checks
+                            of ``mbist_done`` takes its next state from       failed, unknown: mbist_done``, unknown
+                            copies of its three next-state gates, with the    at 333 samples from edge 4 to the end
+                            two reset inputs tied inactive
+``check-vt-fault``          Partition ``final.v`` with its 75,183 RVT and     ``FAIL vt share: SLVT above 28% of cells
+                            LVT cells renamed to SLVT                         in map_engine 100.00%, design 86.60%``
+=========================== ================================================= ===========================================
+
+The reset fault copies the gates between the reset and the register rather
+than tying their pins, because those gates also feed other registers, which
+keep their reset. ``mbist_done`` was chosen because it holds its value until
+a memory test ends, so without its reset it stays unknown for the whole run.
+Removing the reset of ``clear_done``, ``dec_valid`` or ``hit_ready`` in the
+same way leaves them known one edge later (section 2.3), so those copies pass.
