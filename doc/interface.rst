@@ -74,6 +74,12 @@ Ready output                          Clock     First accepting edge
 partition ``hit_ready``               ``clk``   260 (4, then 256 clearing cycles)
 ===================================== ========= =========================================
 
+A reset pulse of any width resets its domain, even one during which no clock
+edge occurs, because the reset synchronizers are cleared asynchronously. Ready
+and valid outputs are low from the moment the reset port falls. Every other
+output takes its reset value at the first rising edge of its clock while the
+reset is asserted.
+
 ``hit_ready`` of a partition stays low until its histogram clearing after reset
 ends, so the top's dispatch waits for it. The event stream is not held for it,
 because hit beats wait in the dispatch skid buffers and the seed pipeline, and
@@ -135,6 +141,11 @@ Port                   Dir   Width   Clock        Description
 
 3 Stream formats
 ================
+
+Every valid/ready port of both levels follows one rule. A transfer takes place
+at a rising clock edge at which valid and ready are both 1. Once valid is 1,
+it stays 1 with unchanged data until the transfer takes place, unless the
+sender's domain is reset. Ready may rise and fall at any edge.
 
 3.1 Event word
 --------------
@@ -454,9 +465,20 @@ Port                    Dir   Width   Description
 ``mbist_start``         in    1       one-cycle start pulse
 ``mbist_done``          out   1       rises when the run ends, falls at the next start
 ``mbist_fail``          out   18      failing macros of the last run
-``clear_done``          out   1       histogram clearing after reset or MBIST finished
+``clear_done``          out   1       histogram clearing after reset or MBIST finished, 9.1
 ``test_mode``           in    1       test mode
 ``scan_en``             in    1       scan shift enable
 ``scan_in``             in    16      chain inputs
 ``scan_out``            out   16      chain outputs, tied low in the RTL
 ======================= ===== ======= =====================================================
+
+9.1 Clearing and memory test at the partition
+---------------------------------------------
+
+``clear_done`` is 0 from reset until the clearing of all 256 rows of every
+histogram bank after the reset ends, and 1 from then on. It falls within three
+edges of an ``mbist_start`` pulse and rises again when the clearing after the
+run ends. The clearing of one slot's rows before a decision does not move it.
+``hit_ready`` is 0 whenever ``clear_done`` is 0, so no beat is accepted from a
+memory-test start until the clearing after the run ends. ``mbist_done`` falls
+within three edges of ``mbist_start`` and rises when the run ends.

@@ -415,19 +415,20 @@ AXI clock trees. Top chains 8 to 71 end in a rising-edge scan flip-flop of the
 top beside their ``scan_out`` port, counted in the chain's length (Jelep-RSM
 design review, DR-08). A latch that opens on the falling edge launches 2.5 ns
 into the 5 ns cycle, and the 2.5 ns output budget would leave no time for the
-wire to the port. Clock gates use ``ICGx*`` behind a wrapper, with the test
-enable tied to ``scan_en``.
+wire to the port. The RTL has no clock gates.
 
 7.2 Memory test
 ---------------
 
 March C- (10 operations a row) runs on all 82 macros at once, as the Jelep-RSM
 interface datasheet, section 7, specifies. Each wrapper compares every read and
-keeps a sticky fail bit. The 2,048-row directory sets the run at 20,480
-operation cycles, about 20,500 cycles from start to done with the start and
-collection steps, against the limit of 50,000. The position lists and
-histograms take 2,560 cycles and the seed logs 1,280, and each partition
-clears its histograms (256 cycles) well before the directory finishes.
+keeps a sticky fail bit. Every macro is tested with the all-ones background
+first and the all-zeros background second, so that it ends at zero. The
+2,048-row directory therefore sets the run at 40,960 operation cycles, and
+the top bench measures 40,974 cycles from start to done (run ``mbist``),
+against the limit of 50,000. The histograms take 5,120 cycles and the seed
+logs 2,560, and each partition clears its histograms (256 cycles) well before
+the directory finishes.
 
 ``mbist_ctrl`` runs the ten top macros and starts the four ``engine_mbist``
 sequencers with one ``mbist_start`` pulse. It is started from AXI or from the
