@@ -14,6 +14,7 @@
     "rtl/map_engine/map_engine.sv",
     "rtl/map_engine/read_ctx.sv",
     "rtl/map_engine/seed_log.sv",
+    "rtl/map_engine/shift_fifo.sv",
     "rtl/map_engine/sync_fifo.sv",
     "rtl/map_engine/top8_tracker.sv"
   ],
@@ -39,7 +40,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=row_forwarding",
+      "+test=reopen",
+      "+test=bank_order",
+      "+test=power_up",
+      "+test=column_change",
+      "+test=reset",
+      "+test=commands",
+      "+test=memory_test +macro_faults",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

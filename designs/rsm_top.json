@@ -18,6 +18,7 @@
     "rtl/map_engine/map_engine.sv",
     "rtl/map_engine/read_ctx.sv",
     "rtl/map_engine/seed_log.sv",
+    "rtl/map_engine/shift_fifo.sv",
     "rtl/map_engine/sync_fifo.sv",
     "rtl/map_engine/top8_tracker.sv",
     "rtl/rsm_top/decision_collector.sv",

@@ -58,10 +58,13 @@ load_ff   = 5.0
 # Macros
 # -----------------------------------------------------------------------------
 
-[[macro]]
-name = "fakeram_256x64"
+# The kit's models OR each write into the row, and one macro has none, so
+# the bench's own models stand for all of them.
 
-# The kit ships no model of this macro.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]

@@ -36,17 +36,22 @@ sdc  = ["constraints/rsm_top/mbist.sdc"]
 # Macros
 # -----------------------------------------------------------------------------
 
-[[macro]]
-name = "fakeram7_2048x39"
+# The kit's models OR each write into the row, and one macro has none, so
+# the bench's own models stand for all of them.
 
 [[macro]]
-name = "fakeram7_256x256"
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
 
 # Inside the partitions
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
 
-# The kit ships no model of this macro.
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
