@@ -46,9 +46,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - A queue in front of each bank taking two hits a cycle, two hits offered
        per lane, reads first, a 2-entry write buffer and whole-row forwarding,
        youngest first. Clearing writes count as port cycles. The cycle model
-       sets the queue at 12 entries (specification, sections 3.3 and 3.4).
-     - Cycle model at 0.83 at eight lanes, partition runs ``workload`` and
-       ``row_forwarding``
+       gives 0.99 at five lanes with 8-entry queues, and would need 12 at
+       eight lanes (specification, sections 3.3 and 3.4).
+     - Cycle model, partition runs ``workload`` and ``row_forwarding``
    * - DR-02
      - A read that streams on, or ends, after its evaluate command has beats
        and a close dispatched under its current generation. They wait in the

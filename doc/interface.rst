@@ -76,7 +76,8 @@ partition ``hit_ready``               ``clk``   260 (4, then 256 clearing cycles
 
 A reset pulse of any width resets its domain, even one during which no clock
 edge occurs, because the reset synchronizers are cleared asynchronously. Ready
-and valid outputs are low from the moment the reset port falls. Every other
+and valid outputs, and the partition's ``clear_done``, are low from the moment
+the reset port falls. Every other
 output takes its reset value at the first rising edge of its clock while the
 reset is asserted.
 
