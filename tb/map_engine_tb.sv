@@ -44,7 +44,7 @@ class engine_bench;
 
   // The bench never overrides LANES and cannot read it from the instance, so
   // the RTL default is restated here for the printed figure.
-  localparam int LANES              = 8;
+  localparam int LANES              = 5;
 
   localparam int BANKS              = 16;
   localparam int FIRST_ACCEPT_EDGE  = 260;

@@ -28,6 +28,7 @@ module hit_unpack #(
   // ---------------------------------------------------------------------------
   logic         port_valid_q;
   logic [255:0] port_data_q;
+  logic         ready_q;
   logic         ready_seen_q;
   logic         accept;
 
@@ -40,7 +41,7 @@ module hit_unpack #(
     if (!rst_n)
       ready_seen_q <= 1'b0;
     else
-      ready_seen_q <= hit_ready;
+      ready_seen_q <= ready_q;
   end
 
   assign accept = port_valid_q & ready_seen_q;
@@ -139,13 +140,16 @@ module hit_unpack #(
   // the one offered next, without counting pops.
   logic [CW+1:0] committed;
 
-  assign committed = (CW+2)'(beat_count) + (CW+2)'(accept) + (CW+2)'(hit_ready) + (CW+2)'(1);
+  assign committed = (CW+2)'(beat_count) + (CW+2)'(accept) + (CW+2)'(ready_q) + (CW+2)'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      hit_ready <= 1'b0;
+      ready_q <= 1'b0;
     else
-      hit_ready <= enable && (committed <= (CW+2)'(BEAT_DEPTH));
+      ready_q <= enable && (committed <= (CW+2)'(BEAT_DEPTH));
   end
+
+  // Reset gate, so no beat is taken at an edge at which this logic is in reset
+  assign hit_ready = ready_q & rst_n;
 
 endmodule

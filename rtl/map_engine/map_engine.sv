@@ -3,7 +3,7 @@
 // =============================================================================
 
 module map_engine #(
-  parameter int LANES = 8
+  parameter int LANES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -344,17 +344,21 @@ module map_engine #(
   // An offered word holds until taken, so dec_ready drives the load enable
   // of the output register directly. Through a register it would be seen a
   // cycle late, and a word held for that cycle could be taken twice.
+  logic dec_valid_q;
   logic dec_load;
 
-  assign dec_load     = !dec_valid || dec_ready;
+  assign dec_load     = !dec_valid_q || dec_ready;
   assign decision_pop = decision_valid && dec_load;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n)
-      dec_valid <= 1'b0;
+      dec_valid_q <= 1'b0;
     else if (dec_load)
-      dec_valid <= decision_valid;
+      dec_valid_q <= decision_valid;
   end
+
+  // Reset gate, so no decision is taken at an edge at which this logic is in reset
+  assign dec_valid = dec_valid_q & core_rst_n;
 
   always_ff @(posedge clk) begin
     if (dec_load)
@@ -381,11 +385,16 @@ module map_engine #(
     .log_rd    (log_rd)
   );
 
+  logic clear_done_q;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n)
-      clear_done <= 1'b0;
+      clear_done_q <= 1'b0;
     else
-      clear_done <= hit_enable;
+      clear_done_q <= hit_enable;
   end
+
+  // Reset gate, so the top never sees clearing done for a partition in reset
+  assign clear_done = clear_done_q & core_rst_n;
 
 endmodule

@@ -151,6 +151,7 @@ module decision_collector #(
   logic [3:0]             wr_ptr;
   logic [3:0]             rd_ptr;
   logic [51:0]            no_slot_word;
+  logic                   out_valid;
   logic                   out_load;
   logic                   out_pop;
 
@@ -167,7 +168,7 @@ module decision_collector #(
 
   // the ready input steers the output register directly, so the valid falls
   // at the edge after a transfer
-  assign out_load = ~dec_valid | dec_ready;
+  assign out_load = ~out_valid | dec_ready;
   assign out_pop  = out_load & (queue_count != 5'd0);
 
   always_ff @(posedge clk) begin
@@ -175,16 +176,19 @@ module decision_collector #(
       wr_ptr      <= 4'd0;
       rd_ptr      <= 4'd0;
       queue_count <= 5'd0;
-      dec_valid   <= 1'b0;
+      out_valid   <= 1'b0;
     end else begin
       wr_ptr      <= wr_ptr + 4'(no_slot_valid) + 4'(c2_valid);
       rd_ptr      <= rd_ptr + 4'(out_pop);
       queue_count <= queue_count + 5'(no_slot_valid) + 5'(c2_valid) - 5'(out_pop);
       if (out_load) begin
-        dec_valid <= queue_count != 5'd0;
+        out_valid <= queue_count != 5'd0;
       end
     end
   end
+
+  // reset gate, so no decision is taken at an edge at which this logic is in reset
+  assign dec_valid = out_valid & rst_n;
 
   always_ff @(posedge clk) begin
     if (out_pop) begin

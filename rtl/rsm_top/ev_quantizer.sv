@@ -32,6 +32,7 @@ module ev_quantizer (
 
   logic        port_valid;
   logic [41:0] port_data;
+  logic        ready_q;
   logic        ready_at_edge;
   logic [14:0] level_ge;
   logic [3:0]  code_sum;
@@ -44,13 +45,16 @@ module ev_quantizer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ev_ready      <= 1'b0;
+      ready_q       <= 1'b0;
       ready_at_edge <= 1'b0;
     end else begin
-      ev_ready      <= room;
-      ready_at_edge <= ev_ready;
+      ready_q       <= room;
+      ready_at_edge <= ready_q;
     end
   end
+
+  // reset gate, so no event is taken at an edge at which this logic is in reset
+  assign ev_ready = ready_q & rst_n;
 
   // threshold compare
   always_ff @(posedge clk) begin

@@ -38,6 +38,7 @@ module index_loader (
   // ---------------------------------------------------------------------------
   logic         port_valid;
   logic [255:0] port_data;
+  logic         ready_q;
   logic         ready_at_edge;
   logic         accepted;
   logic         take;
@@ -90,13 +91,13 @@ module index_loader (
     if (!rst_n) begin
       beat_valid    <= '0;
       queue_count   <= 2'd0;
-      refill_ready  <= 1'b0;
+      ready_q       <= 1'b0;
       ready_at_edge <= 1'b0;
     end else begin
       // A beat may already be accepted at the coming edge, and the one after
       // must still find room, because the port register cannot hold a beat.
-      refill_ready  <= (3'(queue_next) + 3'(refill_ready)) <= 3'd2;
-      ready_at_edge <= refill_ready;
+      ready_q       <= (3'(queue_next) + 3'(ready_q)) <= 3'd2;
+      ready_at_edge <= ready_q;
       if (arm) begin
         beat_valid  <= '0;
         queue_count <= 2'd0;
@@ -106,6 +107,9 @@ module index_loader (
       end
     end
   end
+
+  // reset gate, so no beat is taken at an edge at which this logic is in reset
+  assign refill_ready = ready_q & rst_n;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin

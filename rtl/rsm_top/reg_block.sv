@@ -92,6 +92,11 @@ module reg_block (
     araddr_q  <= axi_araddr;
   end
 
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
+  logic        bvalid_q;
+  logic        rvalid_q;
   logic        awready_d;
   logic        wready_d;
   logic        arready_d;
@@ -128,7 +133,7 @@ module reg_block (
   logic [31:0] ack_rdata;
   logic        ack_seen;
 
-  assign issue       = ~req_busy & ~axi_bvalid & ~axi_rvalid & ((aw_hold & w_hold) | ar_hold);
+  assign issue       = ~req_busy & ~bvalid_q & ~rvalid_q & ((aw_hold & w_hold) | ar_hold);
   assign issue_write = aw_hold & w_hold & (~ar_hold | ~prefer_read);
   assign ack_seen    = req_busy && (ack_toggle == req_toggle);
 
@@ -140,9 +145,9 @@ module reg_block (
   // not known yet, so it always drops for one cycle after being high.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      axi_awready <= 1'b0;
-      axi_wready  <= 1'b0;
-      axi_arready <= 1'b0;
+      awready_q   <= 1'b0;
+      wready_q    <= 1'b0;
+      arready_q   <= 1'b0;
       awready_d   <= 1'b0;
       wready_d    <= 1'b0;
       arready_d   <= 1'b0;
@@ -152,15 +157,15 @@ module reg_block (
       req_toggle  <= 1'b0;
       req_busy    <= 1'b0;
       prefer_read <= 1'b0;
-      axi_bvalid  <= 1'b0;
-      axi_rvalid  <= 1'b0;
+      bvalid_q    <= 1'b0;
+      rvalid_q    <= 1'b0;
     end else begin
-      axi_awready <= ~aw_hold_next & ~axi_awready;
-      axi_wready  <= ~w_hold_next & ~axi_wready;
-      axi_arready <= ~ar_hold_next & ~axi_arready;
-      awready_d   <= axi_awready;
-      wready_d    <= axi_wready;
-      arready_d   <= axi_arready;
+      awready_q   <= ~aw_hold_next & ~awready_q;
+      wready_q    <= ~w_hold_next & ~wready_q;
+      arready_q   <= ~ar_hold_next & ~arready_q;
+      awready_d   <= awready_q;
+      wready_d    <= wready_q;
+      arready_d   <= arready_q;
       aw_hold     <= aw_hold_next;
       w_hold      <= w_hold_next;
       ar_hold     <= ar_hold_next;
@@ -174,17 +179,24 @@ module reg_block (
       // the ready inputs steer the valid registers directly, so a valid
       // falls at the edge after its transfer
       if (ack_seen & req_write) begin
-        axi_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
       if (ack_seen & ~req_write) begin
-        axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
       end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
     end
   end
+
+  // reset gates, so no transfer completes at an edge at which this logic is in reset
+  assign axi_awready = awready_q & axi_rst_n;
+  assign axi_wready  = wready_q & axi_rst_n;
+  assign axi_arready = arready_q & axi_rst_n;
+  assign axi_bvalid  = bvalid_q & axi_rst_n;
+  assign axi_rvalid  = rvalid_q & axi_rst_n;
 
   always_ff @(posedge axi_clk) begin
     if (aw_accept) begin
