@@ -91,7 +91,11 @@ because hit beats wait in the dispatch skid buffers and the seed pipeline, and
 
 The top-level ports are listed below. Every input is captured in a register
 and every output comes from a register, with no logic between the port and its
-flip-flop.
+flip-flop, with two exceptions. A ready or valid output passes one AND gate
+with the synchronized reset of its domain (section 1.2). The ready input of a
+stream that the design sends (``dec_ready``, ``axi_bready``, ``axi_rready``)
+reaches the load enable of the output register through one gate, because a
+word must be held until it is taken.
 
 ====================== ===== ======= ============ ===========================================
 Port                   Dir   Width   Clock        Description

@@ -117,8 +117,9 @@ The partition's units and their first cell estimates at eight lanes are listed b
 ====================== ====================================================================== ========
 Unit                   Function                                                               Cells
 ====================== ====================================================================== ========
-``hit_unpack``         Port register, 24-word unpack FIFO (three beats), command decode       4,000
-``diag_lane`` (x8)     Diagonal, bin and in-bin offset, watch-list compare, 4-entry lane FIFO 12,000
+``hit_unpack``         Port register, 4-beat unpack FIFO, diagonal and bin of every word,     4,000
+                       command decode
+``diag_lane`` (x8)     6-entry lane FIFO taking up to two words a cycle, two oldest offered   12,000
 ``bank_xbar``          Lanes to 16 bank queues, two oldest hits offered per lane, round-robin 7,000
                        per bank, up to two grants per bank and cycle
 ``hist_bank`` (x16)    8-entry bank queue, read, forward, saturating increment, 2-entry       19,200
@@ -230,9 +231,10 @@ cycle by lane count, lane FIFO depth and bank queue depth.
        8          8     0.740     0.804     0.832     0.853
    candidates per counter update 0.048 to 0.051
 
-At five lanes an 8-entry bank queue gives 0.99, so the sizes are fixed at a
-4-entry lane FIFO, two offered hits and an 8-entry bank queue, with a 4-entry
-candidate queue in each bank. The model's single 8-entry candidate queue
+At five lanes an 8-entry bank queue gives 0.99, so the sizes are fixed at two
+offered hits and an 8-entry bank queue, with a 4-entry candidate queue in each
+bank. The RTL's lane FIFOs hold six entries, two more than the model's,
+because a lane takes up to two words of a beat in one cycle. The model's single 8-entry candidate queue
 stands for the sixteen bank queues, and the partition bench's ``workload``
 run measures the RTL itself. At eight lanes the model would need a 12-entry
 bank queue (0.83), and 8 entries give 0.79. Shorter reads cost throughput,
@@ -256,8 +258,9 @@ low until the command has taken effect. Parked beats leave in arrival order.
 At the command the filter reads the slot's 16 log entries, one a cycle. The
 seed-log writer has a 4-entry queue in front of each log macro. The filter's
 reads go first, and a full queue holds ``hit_ready`` low. With fewer than eight
-lanes a beat's words pass the lanes in two cycles, and its log entry is
-assembled over both.
+lanes a lane takes up to two words of one beat in a cycle, so a beat still
+enters the lanes in one cycle. Its log entry is formed in the unpack stage,
+which finds the bin of every word.
 
 A decision first clears the slot's 16 rows in every bank (16 cycles, all banks
 at once), its set and its watch list, and empties its log by resetting its entry
@@ -602,7 +605,7 @@ levels checks the real paths.
 --------------------
 
 Every top port is registered with no logic between the port and its
-flip-flop, so the budget left inside covers the input buffer, the wire from
+flip-flop, except as the Jelep-RSM interface datasheet, section 2, states, so the budget left inside covers the input buffer, the wire from
 the die edge and the setup of the port register, or the clock-to-output and the
 wire out. The budgets are listed below, with the inside figure as the period
 less the external delay and 21 ps of uncertainty.
