@@ -1070,7 +1070,286 @@ class engine_bench;
   // column_change: watch-list columns across evaluations
   // ===========================================================================
 
+  // ---------------------------------------------------------------------------
+  // Column sweep: each column of each slot takes a new bin and holds the
+  // longest chain of its read
+  // ---------------------------------------------------------------------------
+
+  bit [255:0] script[SLOTS][$];
+  int         bins_taken[$];
+
+  function int fresh_bin();
+    int bin;
+    do begin
+      bin = $urandom_range(BINS - 1);
+    end while (bin inside {bins_taken});
+    bins_taken.push_back(bin);
+    return bin;
+  endfunction
+
+  function void shuffled_lanes(output int lanes[$]);
+    lanes.delete();
+    for (int lane = 0; lane < 8; lane++) begin
+      lanes.push_back(lane);
+    end
+    lanes.shuffle();
+  endfunction
+
+  function bit [255:0] with_word(bit [255:0] beat, int slot, int offset, int lane, int bin, int inbin);
+    beat[32*lane +: 32] = hit_word(slot, 11'(offset), 11'(bin), 5'(inbin));
+    return beat;
+  endfunction
+
+  // In-bin offset one step along a chain, never more than the drift
+  function int chain_step(int index, int drift);
+    case (index % 5)
+      0:       return drift;
+      1:       return -drift;
+      2:       return 0;
+      3:       return (drift > 0) ? 1 : 0;
+      default: return (drift > 0) ? -1 : 0;
+    endcase
+  endfunction
+
+  // Variant 0: eight bins fill the columns, two new bins replace the column
+  // and a partner, and the higher-ranked new bin takes the lower column. The
+  // last entries before the change lie on the old bin of the column, in line
+  // with the eight colinear entries that its new bin then gets, which must
+  // not join them.
+  // Variant 1: one new bin replaces the column, 25 entries on other columns
+  // wrap the log twice over, and the column then ties with the next column's
+  // chain, so the lower column gives best_bin.
+  // Both end with an entry that must break the chain: a step of drift + 1,
+  // a step of 16 or more, or an offset that does not rise.
+  function void sweep_script(int slot, int column, int variant, int drift);
+    int         old_bins[$];
+    int         new_bins[$];
+    int         lanes[$];
+    int         chain_bin;
+    int         pair_bin;
+    int         partner;
+    int         chain_inbin;
+    int         pair_inbin;
+    int         offset;
+    int         breaker;
+    int         step;
+    bit [255:0] beat;
+
+    bins_taken.delete();
+    for (int index = 0; index < 8; index++) begin
+      old_bins.push_back(fresh_bin());
+    end
+    old_bins.sort();
+    script[slot].push_back(open_beat(slot));
+
+    // Eight bins at count 2 take columns 0 to 7 in bin order
+    for (int round = 0; round < 2; round++) begin
+      shuffled_lanes(lanes);
+      beat = '0;
+      for (int index = 0; index < 8; index++) begin
+        beat = with_word(beat, slot, 1 + round, lanes[index], old_bins[index], $urandom_range(31));
+      end
+      script[slot].push_back(beat);
+    end
+    script[slot].push_back(evaluate_beat(slot));
+    chain_inbin = $urandom_range(8, 23);
+    pair_inbin  = $urandom_range(8, 23);
+
+    if (variant == 0) begin
+      int counts[2];
+      int mode;
+      partner = (column + 3) % 8;
+      script[slot].push_back(single_hit(slot, 11, old_bins[partner], $urandom_range(31), $urandom_range(7)));
+
+      new_bins.push_back(fresh_bin());
+      new_bins.push_back(fresh_bin());
+      new_bins.sort();
+      chain_bin = (column < partner) ? new_bins[0] : new_bins[1];
+      pair_bin  = (column < partner) ? new_bins[1] : new_bins[0];
+
+      // Counts of the higher- and lower-ranked new bin: last, among the
+      // kept bins by bin order, or first
+      mode = $urandom_range(3);
+      case (mode)
+        0:       counts = '{5, 5};
+        1:       counts = '{7, 7};
+        2:       counts = '{9, 8};
+        default: counts = '{8, 6};
+      endcase
+      if (column > partner) begin
+        counts = '{counts[1], counts[0]};
+      end
+
+      for (int round = 0; round < 5; round++) begin
+        int word;
+        shuffled_lanes(lanes);
+        beat = '0;
+        word = 0;
+        for (int index = 0; index < 8; index++) begin
+          if (index != column && index != partner) begin
+            beat = with_word(beat, slot, 3, lanes[word], old_bins[index], $urandom_range(31));
+            word++;
+          end
+        end
+        beat = with_word(beat, slot, 3, lanes[6], chain_bin, $urandom_range(31));
+        beat = with_word(beat, slot, 3, lanes[7], pair_bin, $urandom_range(31));
+        script[slot].push_back(beat);
+      end
+      if (counts[0] + counts[1] > 10) begin
+        int word;
+        shuffled_lanes(lanes);
+        beat = '0;
+        word = 0;
+        for (int count = 5; count < counts[0]; count++) begin
+          beat = with_word(beat, slot, 3, lanes[word], chain_bin, $urandom_range(31));
+          word++;
+        end
+        for (int count = 5; count < counts[1]; count++) begin
+          beat = with_word(beat, slot, 3, lanes[word], pair_bin, $urandom_range(31));
+          word++;
+        end
+        script[slot].push_back(beat);
+      end
+
+      // The last two entries before the change lie on the column's chain
+      script[slot].push_back(single_hit(slot, 10, old_bins[column], chain_inbin, $urandom_range(7)));
+      script[slot].push_back(single_hit(slot, 12, old_bins[column], chain_inbin, $urandom_range(7)));
+      script[slot].push_back(evaluate_beat(slot));
+    end else begin
+      partner   = (column < 7) ? column + 1 : -1;
+      chain_bin = fresh_bin();
+      pair_bin  = (partner >= 0) ? old_bins[partner] : -1;
+
+      shuffled_lanes(lanes);
+      beat = '0;
+      for (int index = 0; index < 8; index++) begin
+        beat = with_word(beat, slot, 3, lanes[index], (index == column) ? chain_bin : old_bins[index],
+                         $urandom_range(31));
+      end
+      script[slot].push_back(beat);
+      shuffled_lanes(lanes);
+      beat = with_word('0, slot, 3, lanes[0], chain_bin, $urandom_range(31));
+      beat = with_word(beat, slot, 3, lanes[1], chain_bin, $urandom_range(31));
+      script[slot].push_back(beat);
+      script[slot].push_back(evaluate_beat(slot));
+
+      for (int index = 0; index < 25; index++) begin
+        int other;
+        do begin
+          other = $urandom_range(7);
+        end while (other == column || other == partner);
+        script[slot].push_back(single_hit(slot, 15, old_bins[other], $urandom_range(31), $urandom_range(7)));
+      end
+    end
+
+    // Eight colinear entries, the chain's word in every lane
+    offset = 20;
+    for (int index = 0; index < 8; index++) begin
+      int chain_lane;
+      int decoy;
+      if (index > 0) begin
+        chain_inbin += chain_step(index + slot + column, drift);
+        pair_inbin  += chain_step(index + slot, drift);
+        offset      += 1 + (index % 3 == 0);
+      end
+      chain_lane = (index + slot) % 8;
+      shuffled_lanes(lanes);
+      lanes = lanes.find(lane) with (lane != chain_lane);
+      beat = with_word('0, slot, offset, chain_lane, chain_bin, chain_inbin);
+      if (pair_bin >= 0 && (variant == 1 || index < 5)) begin
+        beat = with_word(beat, slot, offset, lanes.pop_front(), pair_bin, pair_inbin);
+      end
+
+      // A kept bin far from its last entry, and a later word of the
+      // chain's bin that the column must not take
+      do begin
+        decoy = $urandom_range(7);
+      end while (decoy == column || decoy == partner);
+      beat = with_word(beat, slot, offset, lanes.pop_front(), old_bins[decoy], (index % 2) ? 3 : 28);
+      if (index % 3 == 1 && chain_lane < 7) begin
+        int later[$];
+        later = lanes.find(lane) with (lane > chain_lane);
+        if (later.size() > 0) begin
+          beat = with_word(beat, slot, offset, later[0], chain_bin, (chain_inbin + 16) % 32);
+        end
+      end
+      script[slot].push_back(beat);
+    end
+
+    // Breaking entry
+    breaker = (slot + 3 * column + variant) % 4;
+    case (breaker)
+      0: begin
+        step = (chain_inbin + drift + 1 <= 31) ? drift + 1 : -(drift + 1);
+        offset++;
+      end
+      1: begin
+        step = (chain_inbin - drift - 1 >= 0) ? -(drift + 1) : drift + 1;
+        offset++;
+      end
+      2: begin
+        step = 16;
+        for (int extra = drift; extra >= 0; extra--) begin
+          if (chain_inbin + 16 + extra <= 31 || chain_inbin - 16 - extra >= 0) begin
+            step = 16 + extra;
+            break;
+          end
+        end
+        if (chain_inbin + step > 31) begin
+          step = -step;
+        end
+        offset++;
+      end
+      default: begin
+        step = 0;
+      end
+    endcase
+    script[slot].push_back(single_hit(slot, offset, chain_bin, chain_inbin + step, $urandom_range(7)));
+
+    if (variant == 1 && slot % 2 == 0) begin
+      script[slot].push_back(evaluate_beat(slot));
+    end else begin
+      script[slot].push_back(close_beat(slot));
+    end
+  endfunction
+
+  // Sixteen rounds give every slot both variants in every column, all
+  // slots at once with their beats interleaved
+  task column_sweep();
+    int expected_before;
+    dec_ready_percent = 85;
+    for (int round = 0; round < 16; round++) begin
+      int drift;
+      bit left;
+      drift = round % 4;
+      configure(8, drift);
+      expected_before = model.decisions_expected;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        script[slot].delete();
+        sweep_script(slot, ((round >> 1) + slot) % 8, (slot + round) % 2, drift);
+      end
+      do begin
+        left = 0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (script[slot].size() > 0) begin
+            offer(script[slot].pop_front());
+            left = 1;
+          end
+        end
+        if (offers.size() > 24) begin
+          wait_offers();
+        end
+      end while (left);
+      drain();
+      if (model.decisions_expected - expected_before != SLOTS) begin
+        fail($sformatf("column sweep round %0d gave %0d decisions", round,
+                       model.decisions_expected - expected_before));
+      end
+    end
+  endtask
+
   task test_column_change();
+    cycle_limit = 120000;
     configure(6, 1);
 
     // Slot 6: A in column 0, then B takes column 0; the chains must not join
@@ -1189,6 +1468,8 @@ class engine_bench;
     dec_ready_percent = 70;
     random_traffic(3000);
     close_all();
+
+    column_sweep();
   endtask
 
   // ===========================================================================
@@ -1328,8 +1609,80 @@ class engine_bench;
     offer(close_beat(10));
     drain();
 
+    saturate_every_bank();
+    queued_behind_command();
+
     random_traffic(3000);
     close_all();
+  endtask
+
+  // Slot s drives one bin of bank s to 264 hits, which must stop at 255
+  task saturate_every_bank();
+    int saturated[SLOTS];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      saturated[slot] = 16 * $urandom_range(127) + slot;
+      offer(open_beat(slot));
+    end
+    for (int count = 0; count < 33; count++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int bin_list[$];
+        int inbins[$];
+        int lanes[$];
+        for (int word = 0; word < 8; word++) begin
+          bin_list.push_back(saturated[slot]);
+          inbins.push_back((word + count) % 32);
+        end
+        offer(hit_beat(slot, 1 + count, bin_list, inbins, lanes));
+      end
+      if (offers.size() > 32) begin
+        wait_offers();
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      offer(close_beat(slot));
+    end
+    drain();
+  endtask
+
+  // A command waits behind another slot's command while beats of six reads
+  // queue behind it. Each read has one valid word, in a lane of its own, so
+  // its decision gives that word's bin.
+  task queued_behind_command();
+    for (int trial = 0; trial < 8; trial++) begin
+      int first;
+      int second;
+      first  = 8 * (trial % 2);
+      second = first + 1;
+      offer(open_beat(first));
+      offer(open_beat(second));
+      for (int index = 0; index < 6; index++) begin
+        offer(pair_hit(first, 1 + index, $urandom_range(BINS - 1), 3, $urandom_range(BINS - 1), 4));
+      end
+      for (int read = 0; read < 6; read++) begin
+        offer(open_beat((first + 2 + read) % SLOTS));
+      end
+      wait_offers();
+      offer(close_beat(first));
+      offer(close_beat(second));
+      for (int read = 0; read < 6; read++) begin
+        int slot;
+        int lane;
+        bit [255:0] beat;
+        slot = (first + 2 + read) % SLOTS;
+        lane = (read + trial) % 8;
+        beat = single_hit(slot, 5, $urandom_range(BINS - 1), $urandom_range(31), lane);
+        for (int word = 0; word < 8; word++) begin
+          if (word != lane) begin
+            beat[32*word +: 31] = 31'($urandom);
+          end
+        end
+        offer(beat);
+      end
+      for (int read = 0; read < 6; read++) begin
+        offer(close_beat((first + 2 + read) % SLOTS));
+      end
+      drain();
+    end
   endtask
 
   // ===========================================================================
@@ -1555,7 +1908,7 @@ module map_engine_tb;
     // Watchdog in simulated time, behind the cycle limit of the bench
     fork
       begin
-        #(period_ns * 70000.0);
+        #(period_ns * 130000.0);
         $display("BENCH FAIL %s watchdog: simulated time limit reached", test_name);
         $finish;
       end
