@@ -311,6 +311,8 @@ For each column, the filter walks the log entries that the column does not
 ignore and that have its hit flag, oldest first. A chain grows by one when the
 entry's offset is higher than the previous entry's and the in-bin offsets of the
 two differ by at most ``drift``; otherwise a new chain of length 1 starts. The
+difference is the plain one between the two 5-bit values, so 31 and 0 differ by
+31. The
 column's result is its longest chain, and the read's chain is the largest over
 the columns.
 
@@ -326,7 +328,10 @@ An evaluate or close command takes effect once the slot has no hit in flight.
 Beats of that slot that arrive meanwhile wait in a two-beat park buffer while
 other slots pass, and leave it in arrival order. At the command the chain of 4.6
 is found with the current watch list. The read is mapped when the chain reaches
-``chain_len``. A close command that does not map gives an unmapped decision. An
+``chain_len``. A close command that does not map gives an unmapped decision.
+``chain_len`` and ``drift`` must change only while no slot is open. A change
+while a read is open applies from some later command on, which is not
+specified. An
 evaluate that does not map gives no decision and updates the watch list.
 
 ``best_bin`` is the bin of the column holding the longest chain for a mapped
