@@ -65,7 +65,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Build
 # -----------------------------------------------------------------------------
 
-synthesize -effort high
+# The stage files guide the equivalence check from the RTL to the netlist.
+synthesize -effort high -stages [file rootname $netlist]_stages
 
 report_results        > $reports/1_synth_results.rpt
 report_cell_usage     > $reports/1_synth_cells_by_module.rpt
