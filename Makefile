@@ -38,6 +38,9 @@ export SLOW_LIBS     := $(strip $(call cell_libs,SS))
 export TYPICAL_LIBS  := $(strip $(call cell_libs,TT))
 export FAST_LIBS     := $(strip $(call cell_libs,FF))
 
+CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # DFFHQx4 has no scan twin, and the platform keeps the fractional and xp
 # drive strengths out to ease congestion.
 export SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -67,6 +70,8 @@ BLOCK_LEFS_rsm_top      = $(BLOCK_VIEWS)/map_engine.lef
 BLOCK_LIBS_SLOW_rsm_top    = $(BLOCK_VIEWS)/map_engine_slow.lib
 BLOCK_LIBS_TYPICAL_rsm_top = $(BLOCK_VIEWS)/map_engine_typical.lib
 BLOCK_LIBS_FAST_rsm_top    = $(BLOCK_VIEWS)/map_engine_fast.lib
+
+BLOCK_GDS_rsm_top = $(BUILD)/map_engine/final.gds
 
 COMMON_TCL    = $(sort $(wildcard $(FLOW_DIR)/common/*.tcl))
 level_tcl     = $(COMMON_TCL) $(FLOW_DIR)/$(1)/config.tcl
@@ -137,10 +142,43 @@ $(1)_place_command    = $$(call layout_env,$(1)) \
                         $$(call router_cmd,$(FLOW_DIR)/place.tcl,$(BUILD)/$(1)/logs/5_place.log)
 
 $(1)_picture_inputs   = $(BUILD)/$(1)/5_place.def $(FLOW_DIR)/picture.tcl
-$(1)_picture_command  = $$(call layout_env,$(1)) STAGE=5_place \
+$(1)_picture_command  = $$(call layout_env,$(1)) STAGE=5_place PICTURE=$(BUILD)/$(1)/place.png \
                         $$(call viewer_cmd,$(FLOW_DIR)/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
 
+$(1)_cts_inputs       = $(BUILD)/$(1)/5_place.odb $(call sdc_inputs,$(1)) $$(call level_tcl,$(1)) \
+                        $(FLOW_DIR)/cts.tcl $(BLOCK_LIBS_FAST_$(1))
+$(1)_cts_command      = $$(call layout_env,$(1)) \
+                        $$(call router_cmd,$(FLOW_DIR)/cts.tcl,$(BUILD)/$(1)/logs/6_cts.log)
+
+$(1)_groute_inputs    = $(BUILD)/$(1)/6_cts.odb $(call sdc_inputs,$(1)) $$(call level_tcl,$(1)) \
+                        $(FLOW_DIR)/groute.tcl
+$(1)_groute_command   = $$(call layout_env,$(1)) \
+                        $$(call router_cmd,$(FLOW_DIR)/groute.tcl,$(BUILD)/$(1)/logs/7_groute.log)
+
+$(1)_droute_inputs    = $(BUILD)/$(1)/7_groute.odb $(call sdc_inputs,$(1)) $$(call level_tcl,$(1)) \
+                        $(FLOW_DIR)/droute.tcl $(ROUTE_HOOK)
+$(1)_droute_command   = $$(call layout_env,$(1)) \
+                        $$(call router_cmd,$(FLOW_DIR)/droute.tcl,$(BUILD)/$(1)/logs/8_droute.log)
+
+$(1)_routed_inputs    = $(BUILD)/$(1)/8_droute.def $(FLOW_DIR)/picture.tcl
+$(1)_routed_command   = $$(call layout_env,$(1)) STAGE=8_droute PICTURE=$(BUILD)/$(1)/route.png \
+                        $$(call viewer_cmd,$(FLOW_DIR)/picture.tcl,$(BUILD)/$(1)/logs/picture_route.log)
+
+$(1)_final_inputs     = $(BUILD)/$(1)/8_droute.odb $(call sdc_inputs,$(1)) $$(call level_tcl,$(1)) \
+                        $(FLOW_DIR)/final.tcl
+$(1)_final_command    = $$(call layout_env,$(1)) \
+                        $$(call router_cmd,$(FLOW_DIR)/final.tcl,$(BUILD)/$(1)/logs/9_final.log)
+
+$(1)_gds_inputs       = $(BUILD)/$(1)/final.def $(FLOW_DIR)/gds.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+                        $(BLOCK_LEFS_$(1)) $(CELL_GDS) $(BLOCK_GDS_$(1))
+$(1)_gds_command      = $$(call gds_cmd,$(BUILD)/$(1)/logs/10_gds.log, \
+                        --def $(BUILD)/$(1)/final.def --top $(1) --tech $(KLAYOUT_TECH) \
+                        --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$(1)) \
+                        --gds $(CELL_GDS) $(BLOCK_GDS_$(1)) --allow-empty 'fakeram.*' \
+                        --out $(BUILD)/$(1)/final.gds)
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-picture
+.PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-final $(1)-gds
 
 $(1)-synth:
 	$$(call stage,$(1),1_synth,$(BUILD)/$(1)/1_synth.v,$$($(1)_synth_inputs),$$($(1)_synth_command))
@@ -160,6 +198,22 @@ $(1)-place: $(1)-scan
 
 $(1)-picture: $(1)-place
 
+$(1)-cts: $(1)-place
+	$$(call stage,$(1),6_cts,$(BUILD)/$(1)/6_cts.odb,$$($(1)_cts_inputs),$$($(1)_cts_command))
+
+$(1)-groute: $(1)-cts
+	$$(call stage,$(1),7_groute,$(BUILD)/$(1)/7_groute.odb,$$($(1)_groute_inputs),$$($(1)_groute_command))
+
+$(1)-droute: $(1)-groute
+	$$(call stage,$(1),8_droute,$(BUILD)/$(1)/8_droute.odb,$$($(1)_droute_inputs),$$($(1)_droute_command))
+	$$(call stage,$(1),picture_route,$(BUILD)/$(1)/route.png,$$($(1)_routed_inputs),$$($(1)_routed_command))
+
+$(1)-final: $(1)-droute
+	$$(call stage,$(1),9_final,$(BUILD)/$(1)/final.odb,$$($(1)_final_inputs),$$($(1)_final_command))
+
+$(1)-gds: $(1)-final $(if $(BLOCK_GDS_$(1)),map_engine-gds)
+	$$(call stage,$(1),10_gds,$(BUILD)/$(1)/final.gds,$$($(1)_gds_inputs),$$($(1)_gds_command))
+
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -168,36 +222,307 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Views of the partition
 # -----------------------------------------------------------------------------
 
-# Each corner's timing view comes from a session of its own, and from the
-# flow constraints without the input drivers, which the view writer would
-# fold into every arc. The copy reads its neighbours from the constraints
-# folder.
+# The views come from the routed and extracted partition. Each corner's
+# timing view comes from a session of its own, and from the flow constraints
+# without the input drivers, which the view writer would fold into every
+# arc. The copy reads its neighbours from the constraints folder.
 VIEW_SDC      = $(BLOCK_VIEWS)/views.sdc
-VIEW_INPUTS   = $(BUILD)/map_engine/5_place.odb $(VIEW_SDC) $(call sdc_inputs,map_engine) \
-                $(call level_tcl,map_engine) $(FLOW_DIR)/views.tcl
+# $(call view_inputs,CORNER)
+view_inputs   = $(BUILD)/map_engine/final.odb $(BUILD)/map_engine/final_$(1).spef $(VIEW_SDC) \
+                $(call sdc_inputs,map_engine) $(call level_tcl,map_engine) $(FLOW_DIR)/views.tcl
 # $(call view_command,CORNER)
 view_command  = $(call layout_env,map_engine) SDC_FILE=$(VIEW_SDC) CORNER=$(1) \
-                $(call router_cmd,$(FLOW_DIR)/views.tcl,$(BUILD)/map_engine/logs/6_views_$(1).log)
+                $(call router_cmd,$(FLOW_DIR)/views.tcl,$(BUILD)/map_engine/logs/11_views_$(1).log)
 
 .PHONY: map_engine-views
-map_engine-views: map_engine-place
+map_engine-views: map_engine-final
 	@mkdir -p $(BLOCK_VIEWS)
 	@sed -e '/set_driving_cell/d' -e '/drive\.sdc/d' \
 	  -e 's|\[file dirname \[info script\]\]|$(abspath $(dir $(call sdc_file,map_engine)))|' \
 	  $(call sdc_file,map_engine) > $(VIEW_SDC)
 	@! grep -q 'set_driving_cell\|drive\.sdc' $(VIEW_SDC)
-	$(call stage,map_engine,6_views_slow,$(BLOCK_VIEWS)/map_engine_slow.lib,$(VIEW_INPUTS),$(call view_command,slow))
-	$(call stage,map_engine,6_views_typical,$(BLOCK_VIEWS)/map_engine_typical.lib,$(VIEW_INPUTS),$(call view_command,typical))
-	$(call stage,map_engine,6_views_fast,$(BLOCK_VIEWS)/map_engine_fast.lib,$(VIEW_INPUTS),$(call view_command,fast))
+	$(call stage,map_engine,11_views_slow,$(BLOCK_VIEWS)/map_engine_slow.lib,$(call view_inputs,slow),$(call view_command,slow))
+	$(call stage,map_engine,11_views_typical,$(BLOCK_VIEWS)/map_engine_typical.lib,$(call view_inputs,typical),$(call view_command,typical))
+	$(call stage,map_engine,11_views_fast,$(BLOCK_VIEWS)/map_engine_fast.lib,$(call view_inputs,fast),$(call view_command,fast))
 
 # -----------------------------------------------------------------------------
 # Groups
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place views
+.PHONY: synth floorplan pdn scan place cts groute droute route final gds views pictures
 synth:     $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 pdn:       $(addsuffix -pdn,$(LEVELS))
 scan:      $(addsuffix -scan,$(LEVELS))
 place:     $(addsuffix -place,$(LEVELS))
+cts:       $(addsuffix -cts,$(LEVELS))
+groute:    $(addsuffix -groute,$(LEVELS))
+droute:    $(addsuffix -droute,$(LEVELS))
+route:     droute
+final:     $(addsuffix -final,$(LEVELS))
+gds:       $(addsuffix -gds,$(LEVELS))
 views:     map_engine-views
+
+# Small pictures for the documents, from the last placed and routed runs.
+pictures:
+	@mkdir -p doc/images
+	@for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/place.png doc/images/$${level}_placed.png; \
+	  cp $(BUILD)/$$level/route.png doc/images/$${level}_routed.png; \
+	done
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Every step runs, whatever the one before gave, and leaves a line in the
+# step list. A check whose stage did not end well finds no stamp and fails.
+CI_STEPS      = $(BUILD)/ci/steps
+# $(call ci_step,NAME,COMMAND)
+ci_step       = if $(2); then echo "pass $(1)" >> $(CI_STEPS); echo "ci: $(1) passed"; \
+                else echo "fail $(1)" >> $(CI_STEPS); echo "ci: $(1) failed"; fi
+
+.PHONY: ci
+ci:
+	@mkdir -p $(dir $(CI_STEPS)) && rm -f $(CI_STEPS)
+	@$(call ci_step,place,$(MAKE) --no-print-directory place)
+	@$(call ci_step,route,$(MAKE) --no-print-directory route)
+	@$(call ci_step,map_engine-route-check,python3 $(FLOW_DIR)/route_check.py map_engine)
+	@$(call ci_step,rsm_top-route-check,python3 $(FLOW_DIR)/route_check.py rsm_top)
+	@passed=$$(grep -c '^pass' $(CI_STEPS)); failed=$$(grep -c '^fail' $(CI_STEPS)); \
+	  echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# The chains are stitched inside the placement stage, after global placement.
+# The top's stitch reads the partition's chain description.
+map_engine_place_inputs += $(FLOW_DIR)/scan_stitch.tcl
+rsm_top_place_inputs    += $(FLOW_DIR)/scan_stitch.tcl $(BUILD)/map_engine/scan_chains.txt
+
+include tools/scan.mk
+
+SCAN_STAGE    ?= 5_place
+SCAN_DIR       = $(BUILD)/scan
+SCAN_CELLS     = $(PLATFORM_DIR)/verilog/stdcell
+SCAN_EXCLUDE   = --exclude '*sync*stage1*' --exclude '*sync*stage2*' --exclude 'u_jtag_tap.*'
+
+SCAN_COUNTS_map_engine   = --own 16 --partition-level
+SCAN_COUNTS_rsm_top      = --own 8 --through 64 --partition $(BUILD)/map_engine/scan_chains.txt
+SCAN_MODELS_map_engine   = tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
+SCAN_MODELS_rsm_top      = $(SCAN_MODELS_map_engine) tb/models/fakeram7_256x256.sv tb/models/fakeram7_2048x39.sv
+SCAN_NETLISTS_map_engine = $(SCAN_DIR)/map_engine.v
+SCAN_NETLISTS_rsm_top    = $(SCAN_DIR)/rsm_top.v $(SCAN_DIR)/map_engine.v
+
+# $(call scan_chain_check,LEVEL,DEF,CHAINS)
+scan_chain_check = python3 tests/scan/check_chains.py --def $(2) --chains $(3) \
+                   $(SCAN_COUNTS_$(1)) $(SCAN_EXCLUDE)
+
+# $(call scan_netlist,LEVEL)
+scan_netlist     = SCAN_DB=$(BUILD)/$(1)/$(SCAN_STAGE).odb SCAN_NETLIST=$(SCAN_DIR)/$(1).v \
+                   $(call router_cmd,tests/scan/netlist.tcl,$(SCAN_DIR)/logs/netlist_$(1).log)
+
+# $(call scan_bench,LEVEL,CHAINS,NETLISTS,FOLDER)
+scan_bench       = python3 tests/scan/shift_bench.py --level $(1) --chains $(2) \
+                   $(addprefix --netlist ,$(3)) $(addprefix --model ,$(SCAN_MODELS_$(1))) \
+                   --cells $(SCAN_CELLS) --out $(4)
+
+# A run that ends without the bench's closing line fails as well.
+# $(call scan_shift,FOLDER)
+scan_shift       = $(call scan_sim_cmd,$(1)/files.f,$(1)/sim.log); status=$$?; \
+                   grep -v -i warning $(1)/sim.log | grep -v ': pass,' | tail -n 20; \
+                   grep -q 'passed, 0 failed$$' $(1)/sim.log && exit $$status
+
+.PHONY: scan-check scan-check-fault
+scan-check:
+	@mkdir -p $(SCAN_DIR)/logs
+	$(call scan_chain_check,map_engine,$(BUILD)/map_engine/$(SCAN_STAGE).def,$(BUILD)/map_engine/scan_chains.txt)
+	$(call scan_chain_check,rsm_top,$(BUILD)/rsm_top/$(SCAN_STAGE).def,$(BUILD)/rsm_top/scan_chains.txt)
+	$(call scan_netlist,map_engine)
+	$(call scan_netlist,rsm_top)
+	$(call scan_bench,map_engine,$(BUILD)/map_engine/scan_chains.txt,$(SCAN_NETLISTS_map_engine),$(SCAN_DIR)/shift_map_engine)
+	$(call scan_shift,$(SCAN_DIR)/shift_map_engine)
+	$(call scan_bench,rsm_top,$(BUILD)/rsm_top/scan_chains.txt,$(SCAN_NETLISTS_rsm_top),$(SCAN_DIR)/shift_rsm_top)
+	$(call scan_shift,$(SCAN_DIR)/shift_rsm_top)
+
+# Each check must fail on a bad copy of the partition's chains: two flops
+# swapped in the description and an SI pin cut from the DEF for the chain
+# check, one flop bypassed in the netlist for the shift simulation.
+SCAN_FAULTS    = $(SCAN_DIR)/faults
+SCAN_CHAINS    = $(BUILD)/map_engine/scan_chains.txt
+
+# A bad copy counts as caught only when the check fails on the fault itself.
+# $(call scan_expect_failure,NAME,COMMAND,LOG,PATTERN)
+scan_expect_failure = if $(2); then \
+                        echo "scan fault $(1): not detected, see $(3)"; exit 1; \
+                      elif grep -m 2 '$(4)' $(3); then \
+                        echo "scan fault $(1): detected"; \
+                      else \
+                        echo "scan fault $(1): the check failed for another reason, see $(3)"; exit 1; \
+                      fi
+
+scan-check-fault:
+	@mkdir -p $(SCAN_FAULTS) $(SCAN_DIR)/logs
+	python3 tests/scan/make_fault.py swap --chains $(SCAN_CHAINS) --out $(SCAN_FAULTS)/swap.txt
+	@$(call scan_expect_failure,swap,$(call scan_chain_check,map_engine,$(BUILD)/map_engine/$(SCAN_STAGE).def,$(SCAN_FAULTS)/swap.txt) > $(SCAN_FAULTS)/swap.log 2>&1,$(SCAN_FAULTS)/swap.log,FAIL chain 3: .* is not reached)
+	python3 tests/scan/make_fault.py cut --chains $(SCAN_CHAINS) --def $(BUILD)/map_engine/$(SCAN_STAGE).def --out $(SCAN_FAULTS)/cut.def
+	@$(call scan_expect_failure,cut,$(call scan_chain_check,map_engine,$(SCAN_FAULTS)/cut.def,$(SCAN_CHAINS)) > $(SCAN_FAULTS)/cut.log 2>&1,$(SCAN_FAULTS)/cut.log,FAIL chain 3: .* is not reached)
+	$(call scan_netlist,map_engine)
+	python3 tests/scan/make_fault.py bypass --chains $(SCAN_CHAINS) --netlist $(SCAN_DIR)/map_engine.v --out $(SCAN_FAULTS)/bypass.v
+	$(call scan_bench,map_engine,$(SCAN_CHAINS),$(SCAN_FAULTS)/bypass.v,$(SCAN_FAULTS)/shift_bypass)
+	@$(call scan_expect_failure,bypass,$(call scan_sim_cmd,$(SCAN_FAULTS)/shift_bypass/files.f,$(SCAN_FAULTS)/shift_bypass/sim.log),$(SCAN_FAULTS)/shift_bypass/sim.log,chain 3: FAIL)
+
+# -----------------------------------------------------------------------------
+# Own checks: floorplan, reset from X, threshold flavours
+# -----------------------------------------------------------------------------
+
+CHECK_DIR      = $(BUILD)/checks
+CHECK_TARGETS  = check-floorplan check-floorplan-fault check-x check-x-fault check-vt check-vt-fault
+
+$(CHECK_TARGETS): THREADS = 4
+floorplan-check-%: THREADS = 4
+xcheck-%: THREADS = 4
+
+# A bad copy counts as caught only when its check fails and names each
+# fault that was put in.
+# $(call check_expect_failure,NAME,COMMAND,LOG,PATTERNS)
+check_expect_failure = if $(2); then \
+                         echo "FAIL $(1): the bad input passed, see $(3)"; exit 1; \
+                       fi; \
+                       for pattern in $(4); do \
+                         if ! grep -q -- "$$pattern" $(3); then \
+                           echo "FAIL $(1): the check failed without naming '$$pattern', see $(3)"; exit 1; \
+                         fi; \
+                       done; \
+                       echo "PASS $(1): the bad input failed its check as it should"
+
+# Floorplan
+
+FLOORPLAN_STAGE ?= 5_place
+FLOORPLAN_DIR    = $(CHECK_DIR)/floorplan
+
+# The routed layout is the newer of the final and the detailed-route DEF.
+# $(call floorplan_check,LEVEL,DEF,ROUTED,LOG)
+floorplan_check  = LEVEL=$(1) FLOORPLAN_DEF=$(2) FLOORPLAN_ROUTED=$(3) \
+                   FLOORPLAN_CONFIG=$(FLOW_DIR)/$(1)/config.tcl FLOORPLAN_SYNTH=$(BUILD)/$(1)/1_synth.v \
+                   FLOORPLAN_LOG=$(BUILD)/$(1)/logs/2_floorplan.log BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
+                   $(call router_cmd,tests/floorplan/check_floorplan.tcl,$(4)); \
+                   status=$$?; grep -E '^(floorplan |  ok |  failed |PASS |FAIL )' $(4); \
+                   if ! grep -q '^PASS floorplan $(1):' $(4) || [ $$status -ne 0 ]; then \
+                     grep -q '^FAIL floorplan $(1):' $(4) || echo "FAIL floorplan $(1): no verdict (exit $$status), see $(4)"; \
+                     false; \
+                   fi
+floorplan_routed = $$(ls -t $(BUILD)/$(1)/final.def $(BUILD)/$(1)/8_droute.def 2>/dev/null | head -n 1)
+
+.PHONY: $(CHECK_TARGETS)
+check-floorplan:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory floorplan-check-$$level || failed=1; \
+	done; \
+	exit $$failed
+
+floorplan-check-%:
+	@mkdir -p $(FLOORPLAN_DIR)
+	@$(call floorplan_check,$*,$(BUILD)/$*/$(FLOORPLAN_STAGE).def,$(call floorplan_routed,$*),$(FLOORPLAN_DIR)/$*.log)
+
+# One bank macro and one partition mirrored, one port of each level moved
+# to an edge where it does not belong, and one partition wire raised above
+# M6 in a copy of the routed layout.
+check-floorplan-fault:
+	@mkdir -p $(FLOORPLAN_DIR)
+	python3 tests/floorplan/make_fault.py placed --def $(BUILD)/map_engine/$(FLOORPLAN_STAGE).def \
+	  --flip fakeram_256x64 --pin hit_valid --edge west --out $(FLOORPLAN_DIR)/map_engine_fault.def
+	@$(call check_expect_failure,floorplan fault map_engine,( $(call floorplan_check,map_engine,$(FLOORPLAN_DIR)/map_engine_fault.def,,$(FLOORPLAN_DIR)/map_engine_fault.log) ),$(FLOORPLAN_DIR)/map_engine_fault.log,'failed  bank column 0' 'off the east edge: hit_valid')
+	python3 tests/floorplan/make_fault.py placed --def $(BUILD)/rsm_top/$(FLOORPLAN_STAGE).def \
+	  --flip map_engine --pin ev_valid --edge south --out $(FLOORPLAN_DIR)/rsm_top_fault.def
+	@$(call check_expect_failure,floorplan fault rsm_top,( $(call floorplan_check,rsm_top,$(FLOORPLAN_DIR)/rsm_top_fault.def,,$(FLOORPLAN_DIR)/rsm_top_fault.log) ),$(FLOORPLAN_DIR)/rsm_top_fault.log,'failed  u_engine0' 'astray: ev_valid')
+	@routed=$(call floorplan_routed,map_engine); \
+	if [ -z "$$routed" ]; then echo "FAIL floorplan fault wires: no routed map_engine layout"; exit 1; fi; \
+	python3 tests/floorplan/make_fault.py routed --def $$routed --layer M6 --to M7 \
+	  --out $(FLOORPLAN_DIR)/map_engine_wire_fault.def || exit 1; \
+	$(call check_expect_failure,floorplan fault wires,( $(call floorplan_check,map_engine,$(BUILD)/map_engine/$(FLOORPLAN_STAGE).def,$(FLOORPLAN_DIR)/map_engine_wire_fault.def,$(FLOORPLAN_DIR)/map_engine_wire_fault.log) ),$(FLOORPLAN_DIR)/map_engine_wire_fault.log,'1 above M6')
+
+# Reset from X
+
+XCHECK_DIR      = $(CHECK_DIR)/xcheck
+XCHECK_CELLS    = $(XCHECK_DIR)/cells.v
+XCHECK_MODELS_map_engine = tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
+XCHECK_MODELS_rsm_top    = $(XCHECK_MODELS_map_engine) tb/models/fakeram7_256x256.sv tb/models/fakeram7_2048x39.sv
+XCHECK_NETLISTS_map_engine = $(BUILD)/map_engine/1_synth.v
+XCHECK_NETLISTS_rsm_top    = $(BUILD)/rsm_top/1_synth.v $(BUILD)/map_engine/1_synth.v
+
+# $(call xcheck_run,LEVEL,NETLISTS,FOLDER)
+xcheck_run      = mkdir -p $(3); \
+                  for file in $(XCHECK_CELLS) $(XCHECK_MODELS_$(1)) $(2) tests/xcheck/$(1)_reset.sv; do \
+                    if [ ! -f $$file ]; then echo "FAIL xcheck $(1): no file $$file" >&2; exit 1; fi; \
+                    realpath $$file; \
+                  done > $(3)/files.f; \
+                  $(call scan_sim_cmd,$(3)/files.f,$(3)/sim.log); \
+                  status=$$?; grep -E '^(xcheck |PASS |FAIL )' $(3)/sim.log; \
+                  if ! grep -q '^PASS xcheck $(1):' $(3)/sim.log || [ $$status -ne 0 ]; then \
+                    grep -q '^FAIL xcheck $(1):' $(3)/sim.log || { tail -n 5 $(3)/sim.log; \
+                      echo "FAIL xcheck $(1): no verdict (exit $$status), see $(3)/sim.log"; }; \
+                    false; \
+                  fi
+
+$(XCHECK_CELLS): tests/xcheck/cell_models.py
+	@mkdir -p $(XCHECK_DIR)
+	python3 tests/xcheck/cell_models.py --cells $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+check-x: $(XCHECK_CELLS)
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory xcheck-$$level || failed=1; \
+	done; \
+	exit $$failed
+
+xcheck-%:
+	@$(call xcheck_run,$*,$(XCHECK_NETLISTS_$*),$(XCHECK_DIR)/$*)
+
+# mbist_done holds its value until a memory test ends, so without its reset
+# it stays unknown for the whole run.
+check-x-fault: $(XCHECK_CELLS)
+	@mkdir -p $(XCHECK_DIR)/fault
+	python3 tests/xcheck/make_fault.py --netlist $(BUILD)/map_engine/1_synth.v --port mbist_done \
+	  --reset 'u_reset_sync\.stage2' --out $(XCHECK_DIR)/fault/map_engine_no_reset.v
+	@$(call check_expect_failure,xcheck fault map_engine,( $(call xcheck_run,map_engine,$(XCHECK_DIR)/fault/map_engine_no_reset.v,$(XCHECK_DIR)/fault) ),$(XCHECK_DIR)/fault/sim.log,'mbist_done unknown' '^FAIL xcheck map_engine')
+
+# Threshold flavours
+
+VT_DIR          = $(CHECK_DIR)/vt
+
+check-vt:
+	@python3 tests/vt/vt_share.py --build $(BUILD)
+
+check-vt-fault:
+	@mkdir -p $(VT_DIR)
+	@copy=$$(python3 tests/vt/make_fault.py --build $(BUILD) --level map_engine --out-dir $(VT_DIR)) || exit 1; \
+	$(call check_expect_failure,vt fault map_engine,( python3 tests/vt/vt_share.py --build $(BUILD) --netlist map_engine=$$copy | tee $(VT_DIR)/fault.log ),$(VT_DIR)/fault.log,'^FAIL vt share: SLVT above 28% of cells in map_engine 100.00%')
+
+# -----------------------------------------------------------------------------
+# Equivalence of the final netlists
+# -----------------------------------------------------------------------------
+
+include tools/equiv.mk
+
+EQUIV_TARGETS  = equiv equiv-map_engine equiv-rsm_top equiv-fault
+
+$(EQUIV_TARGETS): THREADS = 4
+
+.PHONY: $(EQUIV_TARGETS)
+equiv:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory equiv-$$level || failed=1; \
+	done; \
+	exit $$failed
+
+equiv-map_engine equiv-rsm_top: equiv-%:
+	@$(call equiv_run,$*,$(BUILD)/$*/final.v,$(EQUIV_DIR)/$*)
+
+# One two-input gate before a flip-flop turned into its twin (AND into OR,
+# NAND into NOR) in a copy of the final partition netlist.
+equiv-fault:
+	@$(call equiv_run,map_engine,$(BUILD)/map_engine/final.v,$(EQUIV_DIR)/fault,--swap-gate,--fault)

@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl : picture of a placed level
+# picture.tcl : picture of a placed or routed level
 # =============================================================================
 
 read_lef $::env(TECH_LEF)
@@ -8,8 +8,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
 }
 read_def $::env(RESULTS)/$::env(STAGE).def
 
-# Cells, macros and pins, without the power grid.
-save_image -resolution 0.1 \
+# Cells, macros, pins and signal wires, without the power grid.
+save_image -width 1200 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $::env(RESULTS)/place.png
+  $::env(PICTURE)

@@ -21,6 +21,8 @@ place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 
 global_placement -timing_driven -density $place_density
 
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------

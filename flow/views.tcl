@@ -1,14 +1,18 @@
 # =============================================================================
-# views.tcl : abstract and timing view of the placed partition
+# views.tcl : abstract and timing view of the routed partition
 # =============================================================================
 
 source $::env(FLOW_DIR)/common/stage.tcl
 
-open_stage 5_place
-estimate_parasitics -placement
+# One corner a session, so that no view takes another corner's delays.
+set ::clock_tree_built 1
+open_stage final
 
-set views  $results/views
 set corner $::env(CORNER)
+read_spef $results/final_$corner.spef
+set_propagated_clock [all_clocks]
+
+set views $results/views
 file mkdir $views
 
 # The abstract is the same at every corner, so the slow session writes it.

@@ -72,15 +72,21 @@ set_output_delay {*}$outside -min   0 $axi_outputs
 # Ports on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_en and test_mode stay free, so that shift paths get hold repair.
+# scan_en stays free, so that shift paths get hold repair.
 set outside [at_mean_arrival scan_clk]
-set test_inputs [concat $chain_inputs [get_ports {scan_en test_mode}]]
+set test_inputs [concat $chain_inputs [get_ports scan_en]]
 
 # Scan
 set_input_delay  {*}$outside -max 2500 $test_inputs
 set_input_delay  {*}$outside -min    0 $test_inputs
 set_output_delay {*}$outside -max 2500 $chain_outputs
 set_output_delay {*}$outside -min    0 $chain_outputs
+
+# Test mode
+# test_mode is a static select that the tester sets while every clock is
+# stopped, so no path from it is timed. As data on scan_clk it would put
+# gating checks on both root multiplexers that no edge ever exercises.
+set_false_path -from [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
 # TAP on tck

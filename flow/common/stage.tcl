@@ -22,6 +22,21 @@ proc read_libraries {} {
   }
 }
 
+# After placement every session times the slow and the fast corner at once,
+# so that repairs see setup and hold together. Macros and blocks come with
+# each corner's cells.
+set layout_corners {slow fast}
+
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set name [string toupper $corner]
+    foreach lib [concat $::env(${name}_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$name)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc read_physical {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
@@ -56,8 +71,12 @@ proc open_netlist {} {
   set_dont_use $::env(LAYOUT_DONT_USE)
 }
 
-proc open_stage {previous} {
-  read_libraries
+proc open_stage {previous {corners {}}} {
+  if {[llength $corners]} {
+    read_corner_libraries $corners
+  } else {
+    read_libraries
+  }
   read_db $::results/$previous.odb
   read_sdc $::env(SDC_FILE)
   set_layout_rc
@@ -120,10 +139,11 @@ proc snap_up {value step} {
 # -----------------------------------------------------------------------------
 
 # Places a macro so that its outline, after the orientation, has its lower
-# left corner at x y. Both are taken onto the site and row grid.
+# left corner at x y. x is taken onto the site grid and y onto the macro
+# grid of the level's settings.
 proc place_at {inst x y orientation} {
   set x [snap $x $::site_width]
-  set y [snap $y $::row_height]
+  set y [snap $y $::macro_step]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
@@ -158,6 +178,66 @@ proc block_routing {layers x1 y1 x2 y2} {
 }
 
 # -----------------------------------------------------------------------------
+# Routing checks
+# -----------------------------------------------------------------------------
+
+# Markers in the router's violation report. The report must exist, so that
+# a route that wrote none cannot pass as clean.
+proc router_violations {file} {
+  if {![file exists $file]} {
+    error "no violation report $file"
+  }
+  set handle [open $file r]
+  set count 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+# Tracks over the adjusted capacity, summed over the gcell edges of the
+# global router's congestion report. No report means no congested edge.
+proc congestion_overflow {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file r]
+  set overflow 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {usage:([0-9]+) congestion:([0-9]+)} $line -> usage excess]} {
+      incr overflow $excess
+    }
+  }
+  close $handle
+  return $overflow
+}
+
+# Signal nets with two pins or more and no wire, listed in the file.
+proc unrouted_nets {file} {
+  set names {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  set handle [open $file w]
+  foreach name $names {
+    puts $handle $name
+  }
+  close $handle
+  return [llength $names]
+}
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 
@@ -188,12 +268,13 @@ proc report_worst_paths {file count} {
   close $handle
 }
 
-proc report_stage_summary {file} {
+proc report_stage_summary {file {extra {}}} {
   set cells      0
   set buffers    0
   set flops      0
   set scan_flops 0
   set taps       0
+  set fillers    0
   set slvt       0
   set cell_area  0.0
   set tap_area   0.0
@@ -207,6 +288,8 @@ proc report_stage_summary {file} {
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       incr taps
       set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      incr fillers
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -236,6 +319,7 @@ proc report_stage_summary {file} {
   puts $handle [format "%-24s %d"     "registers"       $flops]
   puts $handle [format "%-24s %d"     "scan_flops"      $scan_flops]
   puts $handle [format "%-24s %d"     "taps"            $taps]
+  puts $handle [format "%-24s %d"     "fillers"         $fillers]
   puts $handle [format "%-24s %.1f"   "slvt_pct"        [expr {100.0 * $slvt / max($cells, 1)}]]
   puts $handle [format "%-24s %.1f"   "cell_area_um2"   $cell_area]
   puts $handle [format "%-24s %.1f"   "macro_area_um2"  $macro_area]
@@ -243,5 +327,28 @@ proc report_stage_summary {file} {
   puts $handle [format "%-24s %.1f"   "utilization_pct" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
   puts $handle [format "%-24s %.1f"   "wns_ps"          [worst_slack -max]]
   puts $handle [format "%-24s %.1f"   "tns_ps"          [total_negative_slack -max]]
+  puts $handle [format "%-24s %.1f"   "hold_wns_ps"     [worst_slack -min]]
+  puts $handle [format "%-24s %.1f"   "hold_tns_ps"     [total_negative_slack -min]]
+  foreach {key value} $extra {
+    puts $handle [format "%-24s %s" $key $value]
+  }
   close $handle
+}
+
+# Paths at each corner, limits, skew and the summary of a stage after
+# placement.
+proc report_stage {stage {extra {}}} {
+  set prefix $::reports/$stage
+  report_design_area > ${prefix}_area.rpt
+  foreach corner $::layout_corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -digits 1 > ${prefix}_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > ${prefix}_hold_$corner.rpt
+    lappend extra wns_${corner}_ps      [format %.1f [worst_slack -max -scene $corner]]
+    lappend extra hold_wns_${corner}_ps [format %.1f [worst_slack -min -scene $corner]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+  report_clock_skew       -digits 1 >  ${prefix}_skew.rpt
+  report_clock_skew -hold -digits 1 >> ${prefix}_skew.rpt
+  report_worst_paths ${prefix}_paths.rpt 30
+  report_stage_summary ${prefix}.rpt $extra
 }

@@ -10,6 +10,12 @@ set site_name          asap7sc7p5t
 set site_width         0.054
 set row_height         0.270
 
+# Macros and partitions stand on a 2.16 um grid in y, where rows (0.27 um)
+# and M4 tracks (0.048 um from the die's edge) meet, because every SRAM and
+# partition pin is a 24 nm square on M4 that the router reaches only on a
+# track.
+set macro_step         2.160
+
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
@@ -47,6 +53,8 @@ set least_row_piece    14.04
 # Layers and pins
 # -----------------------------------------------------------------------------
 
+# M1 carries the cells' pins and rails and serves only for pin access. M6 is
+# the partition's top layer, and the top crosses it on M7.
 set signal_layers      M2-M6
 set clock_layers       M4-M6
 set pin_layer_h        M4
@@ -69,6 +77,52 @@ set tap_distance       25
 # -----------------------------------------------------------------------------
 
 set place_density      0.70
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# The tree is built from SLVT buffers. Every ps of insertion costs a tenth
+# of a ps between unrelated branches through the 5% derates, and the top's
+# tree waits for the partitions' own insertion.
+set clock_buffers      {}
+foreach drive {4 6f 8 10 12 12f 16f 24} {
+  lappend clock_buffers BUFx${drive}_ASAP7_75t_SL
+}
+
+set sram_masters       fakeram*
+
+# The leaves drive about 18 fF with BUFx10. An SRAM clock pin and its wire
+# come to about 28 fF, so its own buffer is half as strong again.
+set sram_clock_buffer  BUFx16f_ASAP7_75t_R
+set clock_max_skew     25
+
+# Flat timing reads hold inside a partition a few ps worse than the
+# partition's own run, so the partition keeps that much in hand.
+set hold_margin        10
+
+# One clock only
+set balanced_clocks    {}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Global routing keeps this share of each layer's tracks free for the
+# detailed router, most on M2, where the pins are reached.
+set route_adjustments  {M2 0.50 M3 0.30 M4-M6 0.20}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+# Decap cells carry M1 shapes that routed wires do not avoid, so the rows
+# are filled with plain fillers after routing, in each flavour, because a
+# filler takes the implant of the cells beside it.
+set fill_cells         {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -28,7 +28,7 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # A square core, unless the bank columns need more height.
 set bank_width    [macro_width  $bank_macro]
 set bank_height   [macro_height $bank_macro]
-set bank_pitch    [snap_up $bank_height $row_height]
+set bank_pitch    [snap_up $bank_height $macro_step]
 set column_height [expr {$banks_per_column * $bank_pitch}]
 set core_height   [snap_up [expr {max(sqrt($core_area), $column_height + 2 * $macro_halo)}] $height_step]
 set core_width    [snap_up [expr {$core_area / $core_height}] $width_step]
@@ -65,7 +65,7 @@ set column_x [list \
   [expr {$core_left + 2 * $bank_width + $channel + $centre}] \
   [expr {$core_left + 3 * $bank_width + 2 * $channel + $centre}]]
 set column_orientation {MY R0 MY R0}
-set column_bottom [expr {$core_bottom + ($core_height - $column_height) / 2}]
+set column_bottom [snap [expr {$core_bottom + ($core_height - $column_height) / 2}] $macro_step]
 
 # Bank b stands in column b / 4, row b % 4 counted from the south.
 set banks [instances_of $bank_macro]
@@ -87,12 +87,14 @@ foreach inst $banks {
 # -----------------------------------------------------------------------------
 
 # Stacked in the middle of the centre, backed against column 2, whose pins
-# point the other way, and with their own pins facing the centre's logic.
+# point the other way, and with their own pins facing the centre's logic. A
+# halo's width stays between them and the column, and between the two logs,
+# because each has M4 shapes up to its edges.
 set seed_logs     [instances_of $seed_log_macro]
 set log_width     [macro_width  $seed_log_macro]
-set log_pitch     [snap_up [macro_height $seed_log_macro] $row_height]
-set log_x         [expr {[lindex $column_x 2] - $log_width}]
-set log_bottom    [expr {$core_bottom + ($core_height - [llength $seed_logs] * $log_pitch) / 2}]
+set log_pitch     [snap_up [expr {[macro_height $seed_log_macro] + $macro_halo}] $macro_step]
+set log_x         [expr {[lindex $column_x 2] - $macro_halo - $log_width}]
+set log_bottom    [snap [expr {$core_bottom + ($core_height - [llength $seed_logs] * $log_pitch) / 2}] $macro_step]
 set index 0
 foreach inst $seed_logs {
   place_at $inst $log_x [expr {$log_bottom + $index * $log_pitch}] R0

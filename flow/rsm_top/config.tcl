@@ -10,6 +10,12 @@ set site_name          asap7sc7p5t
 set site_width         0.054
 set row_height         0.270
 
+# Macros and partitions stand on a 2.16 um grid in y, where rows (0.27 um)
+# and M4 tracks (0.048 um from the die's edge) meet, because every SRAM and
+# partition pin is a 24 nm square on M4 that the router reaches only on a
+# track.
+set macro_step         2.160
+
 # -----------------------------------------------------------------------------
 # Partitions
 # -----------------------------------------------------------------------------
@@ -25,9 +31,10 @@ set partitions {
   u_engine3  south east  MY
 }
 
-# At most 12 um between the north and south partitions.
+# At most 12 um between the north and south partitions. The margin keeps
+# the partitions on the macro grid.
 set partition_channel  10.80
-set core_margin        1.08
+set core_margin        2.16
 
 # -----------------------------------------------------------------------------
 # Spine
@@ -51,6 +58,8 @@ set monitor_layers     {M1 M2 M3 M4 M5 M6 M7}
 # Layers and pins
 # -----------------------------------------------------------------------------
 
+# M1 carries the cells' pins and rails and serves only for pin access. The
+# partitions end at M6, so only M7 crosses them.
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set pin_layer_h        M4
@@ -113,6 +122,58 @@ set bump_window        20.0
 # -----------------------------------------------------------------------------
 
 set place_density      0.60
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# The tree is built from SLVT buffers. Every ps of insertion costs a tenth
+# of a ps between unrelated branches through the 5% derates, and the top's
+# tree waits for the partitions' own insertion.
+set clock_buffers      {}
+foreach drive {4 6f 8 10 12 12f 16f 24} {
+  lappend clock_buffers BUFx${drive}_ASAP7_75t_SL
+}
+
+set sram_masters       fakeram*
+
+# The leaves drive about 18 fF with BUFx10. An SRAM clock pin and its wire
+# come to about 28 fF, so its own buffer is half as strong again.
+set sram_clock_buffer  BUFx16f_ASAP7_75t_R
+set clock_max_skew     25
+set hold_margin        5
+
+# The core tree waits for the partitions' own insertion delay, and the tree
+# builder delays scan_clk ahead of the AXI root multiplexer to match it, but
+# not axi_clk, which reaches the AXI registers hundreds of ps earlier. axi_clk
+# is timed as synchronous to clk, so it is delayed ahead of its multiplexer
+# until its registers' mean arrival meets the core registers' at SS. The
+# delay is built of the tree's own flavour, so that it tracks the tree from
+# corner to corner.
+# Port, clock to delay and reference clock:
+set balanced_clocks    {axi_clk axi_clk clk}
+set balance_buffer     BUFx4_ASAP7_75t_SL
+set balance_tolerance  10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Global routing keeps this share of each layer's tracks free for the
+# detailed router, most on M2, where the pins are reached.
+set route_adjustments  {M2 0.50 M3 0.30 M4-M7 0.20}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+# Decap cells carry M1 shapes that routed wires do not avoid, so the rows
+# are filled with plain fillers after routing, in each flavour, because a
+# filler takes the implant of the cells beside it.
+set fill_cells         {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # -----------------------------------------------------------------------------
 # Scan

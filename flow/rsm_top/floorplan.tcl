@@ -14,13 +14,15 @@ open_netlist
 set part_width     [macro_width  $partition_master]
 set part_height    [macro_height $partition_master]
 set poslist_width  [macro_width  $poslist_macro]
-set poslist_pitch  [snap_up [macro_height $poslist_macro] $row_height]
+# Stacked position lists keep a halo between them, because each has M4
+# shapes up to its edges.
+set poslist_pitch  [snap_up [expr {[macro_height $poslist_macro] + $macro_halo}] $macro_step]
 set dir_width      [macro_width  $directory_macro]
 set dir_height     [macro_height $directory_macro]
 
 # Spine from west to east: gap, position lists, gap, two directories back to
-# back, gap, position lists, gap.
-set spine_width    [snap_up [expr {4 * $spine_gap + 2 * $poslist_width + 2 * $dir_width}] [expr {2 * $site_width}]]
+# back with a halo between them, gap, position lists, gap.
+set spine_width    [snap_up [expr {4 * $spine_gap + 2 * $poslist_width + 2 * $dir_width + $macro_halo}] [expr {2 * $site_width}]]
 set core_width     [expr {2 * $part_width + $spine_width}]
 set core_height    [snap_up [expr {2 * $part_height + $partition_channel}] $row_height]
 
@@ -66,7 +68,7 @@ set core_middle    [expr {$core_bottom + $core_height / 2}]
 # Lists 0 to 3 stand in the west column and 4 to 7 in the east one, each from
 # south to north. Both columns face the middle of the spine with their pins.
 set poslists [instances_of $poslist_macro]
-set column_bottom [expr {$core_middle - $poslist_per_column * $poslist_pitch / 2}]
+set column_bottom [snap [expr {$core_middle - $poslist_per_column * $poslist_pitch / 2}] $macro_step]
 set column_x [list \
   [expr {$spine_left  + $spine_gap}] \
   [expr {$spine_right - $spine_gap - $poslist_width}]]
@@ -85,11 +87,12 @@ foreach inst $poslists {
 # -----------------------------------------------------------------------------
 
 # Back to back in the north half, each with its pins towards the position
-# list column on its side.
+# list column on its side. Both have M4 shapes up to their backs, so a halo
+# stays between them.
 set directories [instances_of $directory_macro]
 set dir_bottom  [expr {$core_middle + ($core_top - $core_middle - $dir_height) / 2}]
-set dir_west    [snap [expr {$spine_centre - $dir_width}] $site_width]
-set dir_east    [snap_up [expr {$dir_west + $dir_width}] $site_width]
+set dir_west    [snap [expr {$spine_centre - $macro_halo / 2 - $dir_width}] $site_width]
+set dir_east    [snap_up [expr {$dir_west + $dir_width + $macro_halo}] $site_width]
 place_at [lindex $directories 0] $dir_west $dir_bottom R0
 place_at [lindex $directories 1] $dir_east $dir_bottom MY
 

@@ -1,0 +1,227 @@
+# =============================================================================
+# clock.tcl : SRAM clock pins and the register tree
+# =============================================================================
+
+# The tree builder gives macros a tree of their own, which clocks the SRAMs
+# well ahead of the registers and costs hold buffers on every SRAM input.
+# Their clock pins therefore leave the clock net while the tree is built, and
+# are hung on the register tree afterwards.
+
+proc is_register {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]
+}
+
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+}
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Disconnects the pin of every macro whose master matches the pattern and
+# returns {instance pin net} for each.
+proc detach_macro_clocks {pattern pin} {
+  set detached {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match $pattern [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend detached [list [$inst getName] $pin [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+# Nets below a clock net, through repeaters, that reach register clock pins.
+proc register_leaves {root} {
+  set leaves {}
+  set seen   [dict create]
+  set queue  [list $root]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater [$inst getMaster]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[is_register [$inst getMaster]]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signal_iterm {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Gives each detached pin a buffer of its own, fed from the input net of the
+# nearest leaf buffer, so that the macro is clocked at the depth of the
+# registers around it. An SRAM clock pin loads like two dozen flops, so it
+# is not simply added to a leaf net, which would slow that leaf's edge. The
+# buffer goes just outside the macro's edge at the pin, and legalisation
+# finds its site.
+proc hang_on_register_tree {detached buffer_master report} {
+  set handle [open $report w]
+  puts $handle [format "%-48s %-32s %-28s %8s" "macro" "parent net" "buffer" "away_um"]
+  set leaves [dict create]
+  set gap    [expr {round(2.0 * [[block] getDbUnitsPerMicron])}]
+  set index  0
+  foreach entry $detached {
+    lassign $entry inst_name pin net_name
+    if {![dict exists $leaves $net_name]} {
+      set root [[block] findNet $net_name]
+      if {$root eq "NULL"} {
+        error "clock net $net_name is gone after the tree"
+      }
+      dict set leaves $net_name [register_leaves $root]
+    }
+
+    set macro [[block] findInst $inst_name]
+    set iterm [$macro findITerm $pin]
+    lassign [centre_of [$iterm getBBox]] pin_x pin_y
+    set best      NULL
+    set best_away 0
+    foreach leaf [dict get $leaves $net_name] {
+      set driver [net_driver $leaf]
+      if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+        continue
+      }
+      lassign [centre_of [[$driver getInst] getBBox]] x y
+      set away [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "NULL" || $away < $best_away} {
+        set best      [$driver getInst]
+        set best_away $away
+      }
+    }
+    if {$best eq "NULL"} {
+      error "no leaf buffer of $net_name for $inst_name/$pin"
+    }
+    set parent [[signal_iterm $best 0] getNet]
+
+    set master [[ord::get_db] findMaster $buffer_master]
+    set buffer [odb::dbInst_create [block] $master sram_clock_buffer_$index]
+    set net    [odb::dbNet_create [block] sram_clock_$index]
+    $net setSigType CLOCK
+    [signal_iterm $buffer 0] connect $parent
+    [signal_iterm $buffer 1] connect $net
+    $iterm connect $net
+
+    set box [$macro getBBox]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + $gap}]
+    }
+    $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+
+    puts $handle [format "%-48s %-32s %-28s %8.1f" $inst_name [$parent getName] [$buffer getName] [microns $best_away]]
+    incr index
+  }
+  close $handle
+}
+
+# -----------------------------------------------------------------------------
+# Balance between clocks
+# -----------------------------------------------------------------------------
+
+# The net into the first gate below a clock port, past any repeaters that
+# the tree put on the way, and that gate.
+proc gate_input {port} {
+  set bterm [[block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  set queue [list [$bterm getNet]]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set output [signal_iterm $inst 1]
+      if {$output eq "NULL" || [is_register [$inst getMaster]]} {
+        continue
+      }
+      if {[is_repeater [$inst getMaster]]} {
+        lappend queue [$output getNet]
+      } else {
+        return [list $net $inst]
+      }
+    }
+  }
+  error "no gate below port $port"
+}
+
+# Delays a clock between its port and the first gate below it, a root
+# multiplexer, by a chain of buffers, until the mean arrival at the clock's
+# registers comes within the tolerance of the reference clock's at the given
+# corner. The other input of the multiplexer, which the tree builder has
+# balanced on its own, keeps its timing.
+proc balance_clock {port clock reference corner cell tolerance report} {
+  lassign [gate_input $port] net gate
+  lassign [centre_of [$gate getBBox]] x y
+  set location [list [microns $x] [microns $y]]
+
+  estimate_parasitics -placement
+  set target  [mean_clock_arrival $reference $corner]
+  set before  [mean_clock_arrival $clock $corner]
+  set arrival $before
+  set added   0
+  while {$target - $arrival > $tolerance} {
+    if {$added >= 40} {
+      error "balance_clock: $clock still [expr {$target - $arrival}] early after $added buffers"
+    }
+    insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+      -buffer_name ${clock}_balance -net_name ${clock}_balance
+    incr added
+    estimate_parasitics -placement
+    set arrival [mean_clock_arrival $clock $corner]
+  }
+
+  set handle [open $report w]
+  puts $handle [format "%-12s %-12s %-10s %10s %10s %10s %6s" \
+    clock reference corner before_ps after_ps target_ps added]
+  puts $handle [format "%-12s %-12s %-10s %10.1f %10.1f %10.1f %6d" \
+    $clock $reference $corner $before $arrival $target $added]
+  close $handle
+}

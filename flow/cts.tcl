@@ -1,0 +1,65 @@
+# =============================================================================
+# cts.tcl : clock tree, repair on the tree and legalisation
+# =============================================================================
+
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
+
+open_stage 5_place $layout_corners
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+
+set sram_clocks [detach_macro_clocks $sram_masters clk]
+
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+
+hang_on_register_tree $sram_clocks $sram_clock_buffer $reports/6_cts_sram_clocks.rpt
+report_cts -out_file $reports/6_cts_tree.rpt
+
+# -----------------------------------------------------------------------------
+# Port budgets on the tree
+# -----------------------------------------------------------------------------
+
+# The port delays count from the registers' mean clock arrival, which exists
+# only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Balance between clocks
+# -----------------------------------------------------------------------------
+
+# The tree builder balances each clock on its own. Clocks that exchange data
+# synchronously are brought to the same mean arrival by delaying the earlier
+# one's root.
+foreach {port clock reference} $balanced_clocks {
+  balance_clock $port $clock $reference slow $balance_buffer $balance_tolerance \
+    $reports/6_cts_balance_$clock.rpt
+}
+global_connect
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 6_cts
+
+close_stage 6_cts

@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. runs.rst : layout runs of both levels, one row a run
+.. ===========================================================================
+
+=====================
+Layout runs
+=====================
+
+Each row below is one layout run that decided something, in the order they
+were made, with the figures of the last stage it reached. Setup figures are
+at the slow corner and hold at the fast one, in ps. Overflow is the count of
+tracks over the adjusted capacity at global route (every such edge still had
+free tracks). DRC is the router's count after detailed routing. Cell area
+leaves out taps, fillers and macros, and utilization counts cells, taps and
+macros over the core. A dash marks a figure that the run did not reach or
+that was not kept.
+
+A setup WNS of 0.0 at the partition is that of the scan-in lockup latches,
+which borrow time and report zero slack. The worst flip-flop path of those
+runs is given in brackets where it was kept. The record that explains each
+group of rows is named in the first column.
+
+======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
+Run                                      Level       Reached    WNS       TNS        Hold WNS  Overflow DRC   Cell area  Util %
+                                                                                                              um2
+======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
+Placement, as committed                  map_engine  5_place    +13.2     0          —         —        —     12,814.0   65.3
+Placement, as committed                  rsm_top     5_place    -34.6     -69.3      —         —        —     9,668.9    84.7
+partition-sram-clocks: leaf net          map_engine  6_cts      +11.6     0          +10.0     —        —     13,610.0   67.4
+partition-sram-clocks: own BUFx10        map_engine  6_cts      0.0       0          +10.0     —        —     13,342.5   66.7
+partition-sram-clocks: own BUFx16f       map_engine  6_cts      0.0       0          +10.0     —        —     —          66.7
+partition-macro-grid: banks off track    map_engine  7_groute   0.0 (+15) 0          +10.1     8        —     13,330.1   66.7
+partition-macro-grid: logs abutting      map_engine  8_droute   0.0 (+12) 0          +10.0     —        5     13,384.3   66.8
+partition-macro-grid: halo at column     map_engine  8_droute   0.0       0          +10.0     —        1     —          67.6
+partition-macro-grid: halo between logs  map_engine  8_droute   0.0 (+10) 0          +8.5      —        0     —          67.0
+top-clock-balance: no balance            rsm_top     6_cts      -296.4    -42,075.8  -152.2    —        —     10,398.6   85.0
+top-clock-balance: chain behind mux      rsm_top     6_cts      -114.7    -23,492.3  -343.0    —        —     10,288.5   85.0
+top-clock-balance: chain ahead of mux    rsm_top     7_groute   -66.4     -16,287.1  +0.8      19       —     10,529.3   85.1
+slvt-clock-tree: partition               map_engine  8_droute   0.0       0          +8.1      —        0     —          —
+slvt-clock-tree: top                     rsm_top     8_droute   -40.8     -4,333.8   +5.2      8        1     10,378.2   85.0
+top-routed-repair: directory halo        rsm_top     8_droute   -35.3     -2,353.9   -0.5      24       0     —          —
+top-routed-repair: repair after route    rsm_top     8_droute   +2.0      0          +6.4      —        0     10,478.2   84.9
+Final                                    map_engine  10_gds     0.0 (+15) 0          +12.1     4        0     13,488.2   66.7
+Final                                    rsm_top     10_gds     +1.7      0          +7.7      2        0     10,258.1   84.8
+======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
+
+The placement rows are as the committed placement reports give them, before
+the hold figure was added to the summary. The partition's RTL changed while
+these runs were made, and its netlist was synthesized anew between the rows
+"logs abutting" and "halo at column". Later rows use the new netlist (87,735
+placed cells against 86,310), and the top's rows from "no balance" on use
+views of the routed partition.
