@@ -6,7 +6,6 @@
 import argparse
 import json
 import os
-import re
 import sys
 
 
@@ -19,7 +18,26 @@ def summary(report):
     return (f"{comparison.get('compare_points_compared', 0)} points compared, "
             f"{diagnosis.get('failing_found', 0)} failing and {diagnosis.get('undecided', 0)} undecided; "
             f"{counted.get('outputs_compared', '?')} outputs, {counted.get('box_pins_compared', '?')} box pins, "
-            f"{stores[0]} and {stores[1]} registers; {resources.get('wall_s', 0):.0f} s")
+            f"{stores[0]} and {stores[1]} registers; {resources.get('wall_s') or 0:.0f} s")
+
+
+def fault_problem(arguments, report):
+    try:
+        with open(os.path.join(arguments.baseline, "report.json")) as handle:
+            baseline = json.load(handle)
+        with open(os.path.join(arguments.baseline, "in", "net.v")) as handle:
+            unchanged = handle.read().splitlines()
+        with open(os.path.join(arguments.folder, "in", "net.v")) as handle:
+            changed = handle.read().splitlines()
+    except (OSError, ValueError) as error:
+        return f"no unchanged run to compare with ({error})"
+    if baseline.get("verdict") != "EQUIVALENT" or baseline.get("exit_code") != 0:
+        return f"the unchanged copy did not pass ({baseline.get('verdict')}), so no failure can be put down to the gate"
+    lines = [index for index, (old, new) in enumerate(zip(unchanged, changed)) if old != new]
+    if len(unchanged) != len(changed) or len(lines) != 1:
+        return f"the copies differ in {len(lines)} lines, not in the changed gate alone"
+    print(f"equiv fault {arguments.level}: line {lines[0] + 1}: {changed[lines[0]].strip()}")
+    return ""
 
 
 def main():
@@ -28,7 +46,10 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--status", type=int, required=True)
     parser.add_argument("--fault", action="store_true", help="expect the run to fail on the changed gate")
+    parser.add_argument("--baseline", help="folder of the run on the unchanged copy")
     arguments = parser.parse_args()
+    if arguments.fault and not arguments.baseline:
+        parser.error("--fault needs --baseline")
 
     name = f"equiv fault {arguments.level}" if arguments.fault else f"equiv {arguments.level}"
     path = os.path.join(arguments.folder, "report.json")
@@ -46,27 +67,19 @@ def main():
     if why:
         print(f"{name}: {why}")
 
-    # A real fault can end with no answer (exit 2), so the bad copy counts as
-    # caught when the run does not pass and names the flop behind the gate.
+    # A real fault can end with no answer (exit 2), and a difference shows
+    # at an output or macro pin, frames after the gate. So the bad copy
+    # counts as caught when it fails while the unchanged copy passed, and
+    # the two differ in the changed gate alone.
     if arguments.fault:
-        try:
-            with open(os.path.join(arguments.folder, "edit.log")) as handle:
-                edit = handle.read()
-        except OSError as error:
-            print(f"FAIL {name}: no record of the changed gate ({error})")
+        problem = fault_problem(arguments, report)
+        if problem:
+            print(f"FAIL {name}: {problem}")
             sys.exit(1)
-        match = re.search(r"before the D input of \\?(\S+)", edit)
-        if not match:
-            print(f"FAIL {name}: the record of the changed gate names no flop")
-            sys.exit(1)
-        flop = match.group(1)
         if arguments.status == 0 or verdict == "EQUIVALENT":
             print(f"FAIL {name}: the copy with the changed gate passed")
             sys.exit(1)
-        if flop not in json.dumps(report):
-            print(f"FAIL {name}: the run failed without naming {flop}")
-            sys.exit(1)
-        print(f"PASS {name}: the copy failed at {flop}, behind the changed gate")
+        print(f"PASS {name}: the copy with the changed gate failed, the unchanged copy passed")
         return
 
     if arguments.status != 0 or code != 0 or verdict != "EQUIVALENT":
