@@ -282,13 +282,31 @@ CI_STEPS      = $(BUILD)/ci/steps
 ci_step       = if $(2); then echo "pass $(1)" >> $(CI_STEPS); echo "ci: $(1) passed"; \
                 else echo "fail $(1)" >> $(CI_STEPS); echo "ci: $(1) failed"; fi
 
+comma         := ,
+SIGNOFF_JOBS  ?= 6
+# $(call signoff_only,LEVEL,CHECKS)
+signoff_only  = signoff run signoff/$(1).toml --only $(2) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$(1)
+# The early run judges the placed layout's constraints and taps in every mode.
+# $(call signoff_early,LEVEL)
+signoff_early = signoff run signoff/$(1).toml --early $(BUILD)/$(1)/5_place.def -j $(SIGNOFF_JOBS) \
+                --out $(BUILD)/signoff/ci_$(1)_early
+
 .PHONY: ci
 ci:
 	@mkdir -p $(dir $(CI_STEPS)) && rm -f $(CI_STEPS)
+	@$(call ci_step,map_engine-function,$(call signoff_only,map_engine,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants))
+	@$(call ci_step,rsm_top-function,$(call signoff_only,rsm_top,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants))
 	@$(call ci_step,place,$(MAKE) --no-print-directory place)
+	@$(call ci_step,map_engine-early,$(call signoff_early,map_engine))
+	@$(call ci_step,rsm_top-early,$(call signoff_early,rsm_top))
+	@$(call ci_step,floorplan-check,$(MAKE) --no-print-directory check-floorplan)
+	@$(call ci_step,scan-check,$(MAKE) --no-print-directory scan-check)
+	@$(call ci_step,reset-check,$(MAKE) --no-print-directory check-x)
 	@$(call ci_step,route,$(MAKE) --no-print-directory route)
 	@$(call ci_step,map_engine-route-check,python3 $(FLOW_DIR)/route_check.py map_engine)
 	@$(call ci_step,rsm_top-route-check,python3 $(FLOW_DIR)/route_check.py rsm_top)
+	@$(call ci_step,flavour-check,$(MAKE) --no-print-directory check-vt)
+	@$(call ci_step,equivalence,$(MAKE) --no-print-directory final equiv)
 	@passed=$$(grep -c '^pass' $(CI_STEPS)); failed=$$(grep -c '^fail' $(CI_STEPS)); \
 	  echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
 
@@ -523,6 +541,7 @@ equiv-map_engine equiv-rsm_top: equiv-%:
 	@$(call equiv_run,$*,$(BUILD)/$*/final.v,$(EQUIV_DIR)/$*)
 
 # One two-input gate before a flip-flop turned into its twin (AND into OR,
-# NAND into NOR) in a copy of the final partition netlist.
-equiv-fault:
-	@$(call equiv_run,map_engine,$(BUILD)/map_engine/final.v,$(EQUIV_DIR)/fault,--swap-gate,--fault)
+# NAND into NOR) in a copy of the final partition netlist. The unchanged
+# copy has to pass first, so that the failure belongs to the gate.
+equiv-fault: equiv-map_engine
+	@$(call equiv_run,map_engine,$(BUILD)/map_engine/final.v,$(EQUIV_DIR)/fault,--swap-gate,--fault --baseline $(EQUIV_DIR)/map_engine)

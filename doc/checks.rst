@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. checks.rst : own checks of floorplan, reset and SLVT share
+.. checks.rst : the project's own checks
 .. ===========================================================================
 
 =============================
@@ -7,10 +7,11 @@ Jelep-RSM own checks
 =============================
 
 The sign-off command measures timing, drop, electrical rules, DRC and LVS.
-Three targets of Jelep-RSM lie outside it, and the project measures them with
+Some targets of Jelep-RSM lie outside it, and the project measures them with
 scripts of its own: the floorplan rules of the Jelep-RSM specification,
-section 8, control outputs that are known after reset, and the share of SLVT
-cells. Each check reads what the flow wrote under ``build/``, prints one
+section 8, control outputs that are known after reset, the share of SLVT
+cells and the equivalence of the final netlists with the RTL. The scan checks
+are described in the scan chain description. Each check reads what the flow wrote under ``build/``, prints one
 ``PASS`` or ``FAIL`` line for each level it covers and exits non-zero on a
 failure. A missing input, a line that cannot be read, a tool that stops or a
 run that ends without a verdict is a failure. Every check runs on at most four
@@ -264,3 +265,56 @@ keep their reset. ``mbist_done`` was chosen because it holds its value until
 a memory test ends, so without its reset it stays unknown for the whole run.
 Removing the reset of ``clear_done``, ``dec_valid`` or ``hit_ready`` in the
 same way leaves them known one edge later (section 2.3), so those copies pass.
+
+6 Equivalence check
+===================
+
+6.1 Claim
+---------
+
+The final netlist of each level (``final.v``, written by the last stage of the
+flow without fillers and taps) is proved equal to the RTL of the level's design
+description. The SRAMs are black boxes compared at their pins, and at the top
+so are the four partitions. Registers are matched by behaviour rather than by
+name, and every power-up state of the netlist must act as some power-up state
+of the RTL. An unknown value in the RTL must be matched whatever it holds.
+
+Scan shift is held off (``scan_en`` at 0) and ``scan_out`` is removed from
+both designs, because the RTL ties it low while the chains drive it in the
+netlist. The outputs of the lock-up latches at the chain ends are tied low in
+the copy of the netlist, since they have no counterpart in the RTL and feed
+only the chains. Glitches on clocks and resets are checked in the partition,
+which has one clock, and not at the top, which has four.
+
+6.2 Running
+-----------
+
+``make equiv`` checks both levels, and ``make equiv-map_engine`` or
+``make equiv-rsm_top`` one. Each run works in ``build/equiv/<level>/`` on four
+threads with a wall budget of 900 s (``EQUIV_BUDGET``), guided by the stage
+files that synthesis leaves in ``1_synth_stages``. Only a proof passes. A
+difference, a run without an answer, an exhausted budget or a missing input
+fails. A note is printed for every RTL file newer than the netlist.
+
+``make equiv-fault`` changes one two-input gate that feeds a flip-flop into
+its twin (AND into OR, NAND into NOR) in a copy of the partition netlist. It
+passes only when the unchanged copy is proved and the changed one fails.
+
+6.3 Results
+-----------
+
+The runs below were made on the netlists of the flow run that followed the
+last RTL change.
+
+================= =========================================================================
+Run               Result
+================= =========================================================================
+Partition         PASS in 20 s. 86 outputs and 1,348 SRAM pins compared, 15,161 registers
+                  in the RTL and in the netlist.
+Top               PASS in 16 s. 109 outputs and 3,398 partition and SRAM pins compared,
+                  14,281 registers in the RTL and 14,282 in the netlist, 64 of which end
+                  the scan chains.
+Bad input         PASS. ``_094741_``, the AND2x2 before ``u_ctx.l2_valid``, turned into
+                  OR2x2. The copy is not equivalent after 103 s, first at the write
+                  enable of ``u_ctx.u_log.g_macro[0].u_sram`` in cycle 8.
+================= =========================================================================

@@ -79,6 +79,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops, lockup latches and chain wiring are added after placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_chain*_lockup*"]
+reason = "lockup latches where a chain changes clock or crosses a partition boundary"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no clock multiplexer or test logic of its own; the port keeps the partition's pins equal to the top's wiring"
+
+
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------

@@ -72,6 +72,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops, lockup latches and chain wiring are added after placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_chain*_lockup*"]
+reason = "lockup latches where a chain changes clock or crosses a partition boundary"
+
+
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------

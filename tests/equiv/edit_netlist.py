@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# edit_netlist.py : port removal and gate fault in netlist copies
+# edit_netlist.py : netlist copies for the equivalence check
 # =============================================================================
 
 import argparse
@@ -96,7 +96,7 @@ def swap_gate(text, top, instance):
 
     loads = {}
     for match in matches:
-        if re.match(r"S?DFF|SDF", match.group(2)):
+        if re.match(r"DFF|SDF", match.group(2)):
             pins = dict(PIN.findall(match.group(5)))
             if "D" in pins:
                 loads.setdefault(pins["D"], match.group(4))
@@ -130,7 +130,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--tie-low", help="instances whose output is tied low, as a pattern")
     parser.add_argument("--swap-gate", nargs="?", const="", default=None,
-                        help="instance to change, or the first two-input gate")
+                        help="instance to change, by default the first gate before a flip-flop")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
