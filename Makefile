@@ -311,6 +311,27 @@ ci:
 	  echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
 
 # -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Both levels from the sources to GDS and views, then the whole sign-off of
+# the partition before the top, whose levels check reads the partition's run,
+# and the project's own checks. Every step runs and is listed, as in ci.
+.PHONY: signoff
+signoff:
+	@mkdir -p $(dir $(CI_STEPS)) && rm -f $(CI_STEPS)
+	@$(call ci_step,gds,$(MAKE) --no-print-directory gds views)
+	@$(call ci_step,map_engine-signoff,signoff run signoff/map_engine.toml -j $(SIGNOFF_JOBS))
+	@$(call ci_step,rsm_top-signoff,signoff run signoff/rsm_top.toml -j $(SIGNOFF_JOBS))
+	@$(call ci_step,floorplan-check,$(MAKE) --no-print-directory check-floorplan)
+	@$(call ci_step,scan-check,$(MAKE) --no-print-directory scan-check)
+	@$(call ci_step,reset-check,$(MAKE) --no-print-directory check-x)
+	@$(call ci_step,flavour-check,$(MAKE) --no-print-directory check-vt)
+	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
+	@passed=$$(grep -c '^pass' $(CI_STEPS)); failed=$$(grep -c '^fail' $(CI_STEPS)); \
+	  echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 

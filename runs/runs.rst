@@ -42,6 +42,8 @@ top-routed-repair: directory halo        rsm_top     8_droute   -35.3     -2,353
 top-routed-repair: repair after route    rsm_top     8_droute   +2.0      0          +6.4      —        0     10,478.2   84.9
 Final                                    map_engine  10_gds     0.0 (+15) 0          +12.1     4        0     13,488.2   66.7
 Final                                    rsm_top     10_gds     +1.7      0          +7.7      2        0     10,258.1   84.8
+lanes-five: final, LANES = 5             map_engine  10_gds     0.0 (+22) 0          +10.4     1        0     12,906.8   65.9
+lanes-five: final, LANES = 5             rsm_top     10_gds     +1.6      0          +7.4      33       0     10,348.8   84.8
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 
 The placement rows are as the committed placement reports give them, before
