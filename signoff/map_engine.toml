@@ -94,6 +94,13 @@ reason = "the partition has no clock multiplexer or test logic of its own; the p
 # Crossings
 # -----------------------------------------------------------------------------
 
+# Scan inputs outside the scan modes
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func", "mbist"]
+reason = "the chains carry nothing while test_mode is 0, and the tester holds scan_in still"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
