@@ -307,6 +307,8 @@ ci:
 	@$(call ci_step,rsm_top-route-check,python3 $(FLOW_DIR)/route_check.py rsm_top)
 	@$(call ci_step,flavour-check,$(MAKE) --no-print-directory check-vt)
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory final equiv)
+	@$(call ci_step,flat-timing,$(MAKE) --no-print-directory check-flat)
+	@$(call ci_step,mbist-routed,$(MAKE) --no-print-directory check-mbist-gate)
 	@passed=$$(grep -c '^pass' $(CI_STEPS)); failed=$$(grep -c '^fail' $(CI_STEPS)); \
 	  echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
 
@@ -328,6 +330,8 @@ signoff:
 	@$(call ci_step,reset-check,$(MAKE) --no-print-directory check-x)
 	@$(call ci_step,flavour-check,$(MAKE) --no-print-directory check-vt)
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
+	@$(call ci_step,flat-timing,$(MAKE) --no-print-directory check-flat)
+	@$(call ci_step,mbist-routed,$(MAKE) --no-print-directory check-mbist-gate)
 	@passed=$$(grep -c '^pass' $(CI_STEPS)); failed=$$(grep -c '^fail' $(CI_STEPS)); \
 	  echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
 
@@ -566,3 +570,129 @@ equiv-map_engine equiv-rsm_top: equiv-%:
 # copy has to pass first, so that the failure belongs to the gate.
 equiv-fault: equiv-map_engine
 	@$(call equiv_run,map_engine,$(BUILD)/map_engine/final.v,$(EQUIV_DIR)/fault,--swap-gate,--fault --baseline $(EQUIV_DIR)/map_engine)
+
+# -----------------------------------------------------------------------------
+# Own checks on the routed netlists: flat timing, memory test
+# -----------------------------------------------------------------------------
+
+include tools/levels.mk
+
+FLAT_DIR        = $(CHECK_DIR)/flat
+FLAT_FAULTS     = $(FLAT_DIR)/fault
+FLAT_CORNERS    = slow fast
+FLAT_MODES      = func shift capture mbist
+FLAT_INSTANCES  = u_engine0 u_engine1 u_engine2 u_engine3
+FLAT_NETLISTS   = $(BUILD)/rsm_top/final.v $(BUILD)/map_engine/final.v
+FLAT_RUNS       = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-$(corner)-$(mode)))
+FLAT_MEMORY_GB ?= 12
+
+MBIST_DIR       = $(CHECK_DIR)/mbist_gate
+MBIST_MODELS    = tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv \
+                  tb/models/fakeram7_256x256.sv tb/models/fakeram7_2048x39.sv
+MBIST_NETLISTS  = $(BUILD)/rsm_top/final.v $(BUILD)/map_engine/final.v
+
+ROUTED_CHECKS   = check-flat check-flat-fault check-mbist-gate check-mbist-gate-fault
+
+$(ROUTED_CHECKS) $(FLAT_RUNS): THREADS = 4
+
+# The flow may write a level again while a check runs, so the check names
+# the time of each input.
+# $(call input_times,FILES)
+input_times     = for file in $(1); do \
+                    [ -f $$file ] && echo "input $$(date -u -r $$file '+%F %T') $$file"; \
+                  done; true
+
+# Flat timing
+
+# The functional modes cut every path from the chain inputs by a false path.
+FLAT_CUT_func   = scan_in*
+FLAT_CUT_mbist  = scan_in*
+
+# The partition's derates add the 10% of its own SRAMs, which the top's
+# constraints do not name.
+# $(call flat_sdc,MODE)
+flat_sdc        = constraints/rsm_top/$(1).sdc constraints/map_engine/derate.sdc
+
+# Pairs of instance and parasitics, "-" for the top. One instance may take
+# another file, or none.
+# $(call flat_spefs,CORNER,INSTANCE,FILE)
+flat_spefs      = - $(BUILD)/rsm_top/final_$(1).spef \
+                  $(foreach instance,$(FLAT_INSTANCES),$(if $(filter $(instance),$(2)),$(if $(3),$(instance) $(3)),$(instance) $(BUILD)/map_engine/final_$(1).spef))
+
+# Another sign-off may be running beside the check, so every session waits
+# until 12 GB are free. One takes about 2.2 GB.
+flat_memory     = for attempt in $$(seq 40); do \
+                    free_gb=$$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo); \
+                    if [ "$$free_gb" -ge $(FLAT_MEMORY_GB) ]; then break; fi; \
+                    if [ $$attempt -eq 40 ]; then echo "FAIL flat: $$free_gb GB free after 10 minutes"; exit 1; fi; \
+                    sleep 15; \
+                  done
+
+# $(call flat_run,CORNER,MODE,SPEFS,FOLDER)
+flat_run        = mkdir -p $(4); \
+                  FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$(4) \
+                  FLAT_LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_LIBS)" \
+                  FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEFS="$(3)" FLAT_SDC="$(call flat_sdc,$(2))" \
+                  FLAT_CUT_PORTS="$(FLAT_CUT_$(2))" $(call flat_timing_cmd,$(4)/flat.log); \
+                  status=$$?; grep -E '^(  ok |  failed |  worst |  across |PASS |FAIL )' $(4)/flat.log; \
+                  if ! grep -q '^PASS flat $(1) $(2):' $(4)/flat.log || [ $$status -ne 0 ]; then \
+                    grep -q '^FAIL flat $(1) $(2):' $(4)/flat.log || { tail -n 5 $(4)/flat.log; \
+                      echo "FAIL flat $(1) $(2): no verdict (exit $$status), see $(4)/flat.log"; }; \
+                    false; \
+                  fi
+
+.PHONY: $(ROUTED_CHECKS) $(FLAT_RUNS)
+check-flat:
+	@$(call input_times,$(FLAT_NETLISTS) $(foreach level,$(LEVELS),$(foreach corner,$(FLAT_CORNERS),$(BUILD)/$(level)/final_$(corner).spef)))
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory $$run || failed=$$((failed + 1)); \
+	done; \
+	echo "flat timing: $$(( $(words $(FLAT_RUNS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+$(FLAT_RUNS): flat-%:
+	@$(flat_memory)
+	@$(call flat_run,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(call flat_spefs,$(firstword $(subst -, ,$*))),$(FLAT_DIR)/$*)
+
+# The partition's port net hit_ready at ten times its extracted capacitance
+# in u_engine2 must fail setup on the paths that leave through it, and
+# u_engine3 without parasitics must fail the annotation count.
+check-flat-fault:
+	@mkdir -p $(FLAT_FAULTS)
+	python3 tests/levels/make_fault.py --spef $(BUILD)/map_engine/final_slow.spef --net hit_ready --factor 10 \
+	  --out $(FLAT_FAULTS)/map_engine_slow.spef
+	@$(flat_memory)
+	@$(call check_expect_failure,flat fault capacitance,( $(call flat_run,slow,func,$(call flat_spefs,slow,u_engine2,$(FLAT_FAULTS)/map_engine_slow.spef),$(FLAT_FAULTS)/capacitance) ),$(FLAT_FAULTS)/capacitance/flat.log,'failed  setup WNS -' 'out of  -[0-9.]* *u_engine2 > top')
+	@$(flat_memory)
+	@$(call check_expect_failure,flat fault parasitics,( $(call flat_run,slow,func,$(call flat_spefs,slow,u_engine3,),$(FLAT_FAULTS)/unread) ),$(FLAT_FAULTS)/unread/flat.log,'drivers without parasitics.*u_engine3/')
+
+# Memory test on the routed netlist
+
+# $(call mbist_run,MODELS,FOLDER)
+mbist_run       = mkdir -p $(2); \
+                  for file in $(XCHECK_CELLS) $(1) $(MBIST_NETLISTS) tests/mbist_gate/rsm_top_mbist.sv; do \
+                    if [ ! -f $$file ]; then echo "FAIL mbist_gate: no file $$file" >&2; exit 1; fi; \
+                    realpath $$file; \
+                  done > $(2)/files.f; \
+                  start=$$(date +%s); \
+                  $(call mbist_sim_cmd,$(2)/files.f,$(2)/sim.log); \
+                  status=$$?; grep -E '^(mbist_gate|fakeram|PASS |FAIL )' $(2)/sim.log; \
+                  echo "mbist_gate: $$(( $$(date +%s) - start )) s, exit $$status"; \
+                  if ! grep -q '^PASS mbist_gate:' $(2)/sim.log || [ $$status -ne 0 ]; then \
+                    grep -q '^FAIL mbist_gate:' $(2)/sim.log || { tail -n 5 $(2)/sim.log; \
+                      echo "FAIL mbist_gate: no verdict (exit $$status), see $(2)/sim.log"; }; \
+                    false; \
+                  fi
+
+check-mbist-gate: $(XCHECK_CELLS)
+	@$(call input_times,$(MBIST_NETLISTS))
+	@$(call mbist_run,$(MBIST_MODELS),$(MBIST_DIR))
+
+# Row 37 of bank 5 in u_engine2 holds bit 11 at 1 in a copy of the bank
+# model, so the fail map must name bit 51 (10 + 18 x 2 + 5) and no other.
+check-mbist-gate-fault: $(XCHECK_CELLS)
+	@mkdir -p $(MBIST_DIR)/fault
+	python3 tests/mbist_gate/make_fault.py --model tb/models/fakeram_256x64.sv --part u_engine2 \
+	  --part 'g_bank[5].' --row 37 --bit 11 --out $(MBIST_DIR)/fault/fakeram_256x64.sv
+	@$(call check_expect_failure,mbist_gate fault,( $(call mbist_run,$(MBIST_DIR)/fault/fakeram_256x64.sv $(filter-out %/fakeram_256x64.sv,$(MBIST_MODELS)),$(MBIST_DIR)/fault) ),$(MBIST_DIR)/fault/sim.log,'fail map bit 51: u_engine2 histogram bank 5$$' 'failing macros: 1$$' '^FAIL mbist_gate')

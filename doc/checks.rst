@@ -10,12 +10,15 @@ The sign-off command measures timing, drop, electrical rules, DRC and LVS.
 Some targets of Jelep-RSM lie outside it, and the project measures them with
 scripts of its own: the floorplan rules of the Jelep-RSM specification,
 section 8, control outputs that are known after reset, the share of SLVT
-cells and the equivalence of the final netlists with the RTL. The scan checks
+cells and the equivalence of the final netlists with the RTL. Two more run on
+the routed netlists: flat timing of the top with its four partitions, and the
+memory test simulated through the gates. The scan checks
 are described in the scan chain description. Each check reads what the flow wrote under ``build/``, prints one
 ``PASS`` or ``FAIL`` line for each level it covers and exits non-zero on a
 failure. A missing input, a line that cannot be read, a tool that stops or a
 run that ends without a verdict is a failure. Every check runs on at most four
-threads and takes a few seconds. Its bad-input run, a ``-fault`` target,
+threads and takes a few seconds, except flat timing, which takes about three
+minutes. Its bad-input run, a ``-fault`` target,
 builds a damaged copy of a real input under ``build/checks/`` and passes only
 when the check fails on it and names each fault that was put in.
 
@@ -318,3 +321,244 @@ Bad input         PASS. ``_094741_``, the AND2x2 before ``u_ctx.l2_valid``, turn
                   OR2x2. The copy is not equivalent after 103 s, first at the write
                   enable of ``u_ctx.u_log.g_macro[0].u_sram`` in cycle 8.
 ================= =========================================================================
+
+7 Flat timing check
+===================
+
+7.1 Setup
+---------
+
+Sign-off times the top with each partition as its timing view, so it leaves
+out the paths inside the partitions and takes their clock latency from the
+view. ``tests/levels/flat_timing.tcl`` times the routed top with the routed
+partition in place instead. It runs in the router, which links ``rsm_top``
+from the top's ``final.v`` and the partition's ``final.v`` with the Liberty
+views alone, so the one ``map_engine`` module serves the four instances
+``u_engine0`` to ``u_engine3``. The top's ``final_<corner>.spef`` is read for
+the top and the partition's ``final_<corner>.spef`` once for every instance,
+with the instance as its path. A net that crosses the partition edge is timed
+with the wires of both files.
+
+Each session loads one corner and one sign-off mode (``func``, ``shift``,
+``capture`` or ``mbist``), so ``make check-flat`` runs eight sessions. The
+constraints are the mode's file of the top, ``constraints/rsm_top/<mode>.sdc``,
+followed by the partition's ``derate.sdc``. The second file adds the 10%
+derate of the partition's own SRAMs, which the top's file does not name, and
+repeats the 5% on cells and nets that both files set. Every clock is
+propagated. The port budgets count from the mean arrival of the routed clock
+tree, which in the flat design includes the partitions' registers. The
+corners are set up as the table below lists.
+
+======== ================================== ====================== =======
+Corner   Libraries                          Parasitics             Judged
+======== ================================== ====================== =======
+slow     SS cells of the three flavours,    ``final_slow.spef``    setup
+         SRAM views
+fast     FF cells of the three flavours,    ``final_fast.spef``    hold
+         SRAM views
+======== ================================== ====================== =======
+
+7.2 Rules
+---------
+
+A session passes when every rule below holds.
+
+================ ==========================================================================
+Rule             Requirement
+================ ==========================================================================
+Netlists         Every cell is found in a library, and each of ``u_engine0`` to
+                 ``u_engine3`` is a ``map_engine`` that holds the partition's cells.
+Parasitics       Every file is read without an error. Every driver inside the design
+                 whose net reaches another pin has parasitics, in full.
+Slack            The worst slack of the judged side is 0 or more.
+Constraints      No endpoint is unconstrained.
+Boundary         At least one timed path enters the partitions and one leaves them.
+================ ==========================================================================
+
+Three kinds of object are left out of these counts. A driver whose net
+reaches nothing has no wire to extract (37 in the current netlists, spare
+outputs of adders and repair cells). An input port that reaches no cell is
+no endpoint (42 bits: ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``,
+``axi_wdata[31:16]`` and ``ev_data[63:42]``). In ``func`` and ``mbist`` the
+constraints cut every path from the chain inputs, and the timer counts the
+pins behind them as unconstrained. Once the slack has been measured, the check
+takes those false paths back and counts again. A pin that is then constrained
+was cut and is not counted (72 pins, the 64 scan-in lock-up latches of the
+partitions and the scan inputs of the first flip-flop of each of the eight
+top chains).
+
+A path into a lock-up latch reports zero slack where the latch borrows time.
+Such a path is judged again from the latch's output, so setup slack of 0.0
+in ``shift`` and ``capture`` is that of these latches.
+
+7.3 Reports
+-----------
+
+Each session writes its reports into ``build/checks/flat/<corner>-<mode>/``,
+as listed below. Its log prints the worst slack of the top's own endpoints
+and of each partition's, and the worst path into and out of the partitions.
+
+============================= ==============================================================
+File                          Contents
+============================= ==============================================================
+``flat.log``                  Session log, checks and verdict
+``worst_<check>.rpt``         Ten worst paths of each path group
+``crossing_<check>.rpt``      Five worst paths of each path group through a partition pin
+``crossing.txt``              25 worst paths into the partitions and 25 out of them, one line
+                              each
+``annotation.rpt``            Drivers without parasitics
+``unconstrained.rpt``         Unconstrained endpoints, and in ``unconstrained_uncut.rpt``
+                              those left once the false paths from the chain inputs are
+                              taken back
+============================= ==============================================================
+
+7.4 Limits
+----------
+
+The flow extracts once and copies the result for every corner, so both
+corners read the same parasitics, without coupling. The SRAMs have typical
+views only, which their derate covers. The four instances read the same
+partition file, since they share one layout. Paths are timed graph-based,
+and the typical corner is not timed.
+
+7.5 Running
+-----------
+
+``make check-flat`` runs the eight sessions one after the other and ends
+with a line of passed and failed sessions. ``make flat-<corner>-<mode>`` runs
+one of them (``make flat-fast-shift`` for example). A session takes 20 to
+30 s and 2.2 GB on four threads, and the eight take under three minutes.
+Because other sign-off runs may share the machine, every session first waits
+until 12 GB of memory are available (``FLAT_MEMORY_GB``) and fails after ten
+minutes without them.
+
+7.6 Results
+-----------
+
+The run below was made on the top's final layout of 04:40 and the
+partition's of 03:50 (UTC, 22 December 2026). Every session passed. The
+table gives the worst slack of the judged side and the worst path into and
+out of the partitions, in ps.
+
+======= ========= ======== ========= ====================================== ========================================
+Corner  Mode      WNS      Worst in  Worst path into a partition            Worst path out of a partition
+                           partition
+======= ========= ======== ========= ====================================== ========================================
+slow    func      +0.7     +21.5     +82.0, ``part_dec_ready[0]`` to         +15.2, ``u_engine1`` lock-up latch of
+                                     ``u_engine0`` ``dec_data[18]``          chain 10 to the top's chain end
+slow    shift     0.0      0.0       0.0, ``scan_in[24]`` to the lock-up     +2,155.2, same latch
+                                     latch of ``u_engine1`` chain 0
+slow    capture   0.0      0.0       as ``shift``                            as ``shift``
+slow    mbist     +0.7     +21.5     as ``func``                             as ``func``
+fast    func      +8.1     +12.1     +87.0, hit dispatch entry to            +33.5, ``u_engine1`` ``u_mbist.fail[14]``
+                                     ``u_engine2`` unpack port register      to the top's ``part_fail_q[32]``
+fast    shift     +2.9     +12.1     +25.2, ``scan_in[58]`` to the lock-up   as ``func``
+                                     latch of ``u_engine3`` chain 2
+fast    capture   +2.9     +12.1     as ``shift``                            as ``func``
+fast    mbist     +8.1     +12.1     as ``func``                             as ``func``
+======= ========= ======== ========= ====================================== ========================================
+
+The worst setup path at the slow corner lies in the top's seed hasher
+(``s5_codes`` to ``s6_pick32_hash``), and the worst hold path at the fast
+corner in ``shift`` and ``capture`` runs from the AXI input ``axi_wstrb[2]``
+to its port register on ``scan_clk``. Inside the partitions the worst setup
+slack is +21.5 ps and the worst hold slack +12.1 ps, the same in all four
+instances, because their clock comes from one tree and their wires from one
+file. Every session found 37 drivers without load, 42 unused inputs and, in
+``func`` and ``mbist``, 72 cut pins.
+
+7.7 Bad inputs
+--------------
+
+``make check-flat-fault`` runs the ``func`` mode at the slow corner twice on
+damaged inputs and passes only when both fail as listed below.
+
+=============================== ====================================================================
+Damaged input                   Check output
+=============================== ====================================================================
+Partition ``final_slow.spef``   ``FAIL flat slow func``, setup WNS -235.8 ps, TNS -84,883.3 ps, 630
+read for ``u_engine2``, with    endpoints below zero. Worst path out of the partitions -235.8 ps,
+net ``hit_ready`` at ten times  from ``u_engine2``'s reset synchronizer through ``hit_ready`` to the
+its capacitance (7.33 fF to     top's hit dispatch entry 1611. The driving NOR2x2 sees 77.4 fF in
+73.30 fF)                       place of 11.5 fF.
+No parasitics read for          ``FAIL flat slow func``, 88,215 drivers without parasitics, all in
+``u_engine3``                   ``u_engine3``. Slack alone would have passed (+0.7 ps).
+=============================== ====================================================================
+
+8 Memory test on the routed netlist
+===================================
+
+8.1 Bench
+---------
+
+``tests/mbist_gate/rsm_top_mbist.sv`` runs March C- through the gates of the
+routed design and reads its result over AXI, as the Jelep-RSM interface
+datasheet, sections 6 and 7, describes it. The design is the top's
+``final.v`` with the partition's ``final.v`` for the four instances, scan
+flip-flops, lock-up latches, clock trees and repair buffers included. The
+cells use the reset check's model file (section 2.1), and the SRAMs the
+behavioural models of ``tb/models/``. The simulator runs it in four states
+without timing, and every register starts unknown.
+
+The clocks follow the Jelep-RSM interface datasheet, section 1. ``clk`` runs
+at 714 ps, ``axi_clk`` at half its rate with rising edges aligned, ``tck`` at
+50 MHz and ``scan_clk`` at 200 MHz, both unrelated to ``clk``.
+``test_mode``, ``scan_en`` and ``scan_in`` stay 0, and every other input is
+idle. The three resets are asserted at time 0 and released after 32 cycles
+of ``clk``. The bench's own AXI4-Lite master changes its inputs at the
+falling edge of ``axi_clk``. A transfer that has no response within 64 cycles
+of ``axi_clk``, a response other than OKAY and unknown read data are errors.
+
+The bench takes the steps below, and passes when none of them finds an
+error.
+
+===== ===============================================================================
+Step  Action
+===== ===============================================================================
+1     Read ``STATUS`` until bit 4 (histogram clearing done) is 1, at most 100 reads.
+2     Write 1 to ``MBIST_CTRL`` (0x100).
+3     Read ``MBIST_STATUS``: busy, run number 1.
+4     Read ``MBIST_STATUS`` until done is 1 and busy 0, at most 60,000 cycles of ``clk``
+      after the write.
+5     The last read shows run number 1 and no failure, and has loaded the fail map.
+6     Read ``MBIST_FAIL0`` to ``MBIST_FAIL2`` (0x108 to 0x110). All 82 bits are 0.
+===== ===============================================================================
+
+The cycle count is taken in cycles of ``clk`` from the write response to the
+end of the status read that shows done. Every bit set in the fail map is
+printed with the macro it names, in the order of the Jelep-RSM interface
+datasheet, section 6.
+
+8.2 Limits
+----------
+
+The netlist runs without delays, so the check shows function through the
+routed gates, not timing, which section 7 covers. The SRAMs are behavioural
+models, the test is started from AXI only and runs once, and the TAP and
+the run number's wrap are not tested here.
+
+8.3 Running
+-----------
+
+``make check-mbist-gate`` writes the file list and log into
+``build/checks/mbist_gate/`` and prints the bench's lines and the run time. A
+run takes about 20 s on four threads and stops after 15 minutes
+(``MBIST_TIMEOUT``, 900 s).
+
+8.4 Results
+-----------
+
+The run on the top's final netlist of 04:40 and the partition's of 03:50
+passed. March C- took 40,966 cycles (29.3 us at 1.4 GHz) and the fail map
+read zero. The RTL testbench's figure of 40,974 cycles lies within one status
+read of it, since both poll ``MBIST_STATUS`` and take their counts at
+different points of a transfer. The run record ``mbist-routed`` holds the
+log.
+
+``make check-mbist-gate-fault`` puts a copy of the histogram bank model under
+``build/checks/mbist_gate/fault/`` in which row 37 of bank 5 in ``u_engine2``
+reads bit 11 as 1 whatever is written. The copy keeps the module name and
+finds its instance by its path, so the other 63 banks keep the original
+behaviour. The check failed as it should, with ``MBIST_STATUS`` 0x16 (done,
+failure, run 1) and the fail map naming bit 51 alone (10 + 18 x 2 + 5,
+``u_engine2`` histogram bank 5).
