@@ -16,8 +16,10 @@ Its verdict leaves the top as a 64-bit decision. The ports, formats, mapping
 rules and registers are those of the Jelep-RSM interface datasheet, and this
 document specifies everything behind them.
 
-:Status: RTL freeze has not been declared. The areas, outline and power figures
-   below are first estimates.
+:Status: RTL frozen at commit c203550. A later RTL change needs a reason from a
+   report, a review or a failing test. The areas and power figures in sections
+   9 and 10 are first estimates; the outlines that the synthesized RTL fixes
+   at 63% starting utilization are given in section 9.6.
 
 1 Levels and names
 ==================
@@ -647,6 +649,27 @@ A partition draws about 92 mW (52 mW of SRAM and 40 mW of logic) over
 each rail per 5,000 um2, a bump over a partition carries about 19 mA at peak.
 A block's own drop from its M6 pins is near 0.2% at 1.6 W/mm2 on this kit, so
 a partition at 2.7 W/mm2 expects about 0.34% against its 0.4%.
+
+The first whole sign-off run of the partition (run record
+``partition-signoff``) measured 173.9 mW on the partition bench's workload,
+of which 123.0 mW lie in the macros: the 52 mW of the SRAM figures above and
+the power that the macros' Liberty views give on top of them. The estimate
+above is therefore low, and the grids are sized from the measured figure.
+
+9.6 Outlines at RTL freeze
+--------------------------
+
+The synthesized RTL at freeze fixes the outlines below, through the flow's
+floorplan stage (run record ``lanes-five``). The partition holds 11,988 um2
+of standard cells with scan flip-flops and 11,958 um2 of macros.
+
+=========================== ============ ============ =============
+Outline                     Width (um)   Height (um)  Area (um2)
+=========================== ============ ============ =============
+Partition core, 62.9%       193.54       196.56       38,041
+Partition die               195.70       198.72       38,889
+Top die                     568.84       412.56       234,681
+=========================== ============ ============ =============
 
 10 Verification plan
 ====================
