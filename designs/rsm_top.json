@@ -92,7 +92,8 @@
       "+test=dr06",
       "+test=dr12",
       "+test=dr13",
-      "+test=dr15"
+      "+test=dr15",
+      "+test=crafted"
     ]
   },
   "spec": "doc/plan.rst",

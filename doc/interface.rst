@@ -362,7 +362,12 @@ open slot's event count a multiple of ``eval_events`` evaluate command after the
 =================================================== =========================================================
 
 A decision frees its slot only when its generation equals the slot's and the
-slot is open or closing. Beats of a slot whose generation changed since its
+slot is open or closing. Every generation is 0 after a core reset, so the
+first allocation of a slot gives generation 1. ``EVAL_EVENTS`` at 0 sends no
+evaluate. Because ``EVENT_LIMIT`` is at most 2,047, every read is closed by
+the time its event count saturates. Decisions of different partitions leave
+the top in an order that is not specified; those of one partition leave in
+the order the partition gives them. Beats of a slot whose generation changed since its
 event entered the seed path are dropped at dispatch.
 
 5 Index image and loader

@@ -746,6 +746,10 @@ Run                 Stimulus and checks                                         
                     a row on one channel
 ``dr15``            Memory test starts refused while armed, enabled or with a slot     DR-15
                     open, and arming and enable refused while the test is busy
+``crafted``         Reads built by the bench's own index so that chosen seeds give
+                    chosen hits: chains in every column of every partition, a partial
+                    load of 45 beats, decisions across a core reset, and sets filled
+                    again after full sets
 =================== ================================================================== ============
 
 The ``mbist`` run also passes in a gate-level simulation of the flat routed

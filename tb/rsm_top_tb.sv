@@ -795,12 +795,13 @@ module rsm_top_tb;
 
   int          reference [];
   int          reference_base;
-  bit [255:0]  image [4][3072];
+  bit [255:0]  image [5][3072];
 
   localparam int IMAGE_A     = 0;
   localparam int IMAGE_B     = 1;
   localparam int IMAGE_GIANT = 2;
   localparam int IMAGE_FLAT  = 3;
+  localparam int IMAGE_CRAFT = 4;
 
   function automatic bit [23:0] hash_of(bit [23:0] kmer);
     return kmer ^ {kmer[12:0], kmer[23:13]};
@@ -2107,6 +2108,395 @@ module rsm_top_tb;
   endtask
 
   // ===========================================================================
+  // Test: crafted (reads on an index built for their own seeds)
+  // ===========================================================================
+
+  // A hit beat that one seed of a read must fetch, in the evaluation period
+  // (phase) of the event that issues the seed. Words are {bin, in-bin offset}.
+  typedef struct {
+    int              phase;
+    int              count;
+    bit [7:0][15:0]  word;
+  } craft_beat_t;
+
+  localparam int ROLE_FREE  = 0;
+  localparam int ROLE_EMPTY = 1;
+  localparam int ROLE_HITS  = 2;
+
+  int craft_role [4096];
+  int craft_rows;
+  int craft_draws = 0;
+
+  function automatic void craft_begin();
+    foreach (craft_role[b]) craft_role[b] = ROLE_FREE;
+    craft_rows = 0;
+    for (int n = 0; n < 3072; n++) image[IMAGE_CRAFT][n] = '0;
+  endfunction
+
+  // Seeds of a code sequence by the rules of the seeds
+  function automatic void seeds_of(int codes [$], output int events [$], output int offsets [$], output int buckets [$]);
+    bit [23:0] kmer = '0;
+    int        window_hash [$];
+    int        window_offset [$];
+    int        last = -1;
+    events  = {};
+    offsets = {};
+    buckets = {};
+    for (int offset = 0; offset < codes.size(); offset++) begin
+      kmer = {kmer[19:0], 4'(codes[offset])};
+      if (offset >= 5) begin
+        window_hash.push_back(int'(hash_of(kmer)));
+        window_offset.push_back(offset);
+        if (window_hash.size() > 4) begin
+          void'(window_hash.pop_front());
+          void'(window_offset.pop_front());
+        end
+      end
+      if (offset >= 8) begin
+        int pick = 0;
+        for (int i = 1; i < window_hash.size(); i++) if (window_hash[i] < window_hash[pick]) pick = i;
+        if (window_offset[pick] != last) begin
+          last = window_offset[pick];
+          events.push_back(offset);
+          offsets.push_back(last);
+          buckets.push_back(window_hash[pick] & 4095);
+        end
+      end
+    end
+  endfunction
+
+  // Codes are drawn until every seed that must fetch a beat has a bucket of
+  // its own and no other seed of the read meets such a bucket. The first
+  // seeds of each phase take that phase's beats in order, the rest fetch
+  // nothing.
+  function automatic void craft_read(int channel, int length, int period, craft_beat_t beats [$],
+                                     output bit [63:0] words [$]);
+    int read_id;
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      int codes [$];
+      int events [$];
+      int offsets [$];
+      int buckets [$];
+      int role [$];
+      int claim [int];
+      int next = 0;
+      bit usable = 1;
+      craft_draws++;
+      for (int i = 0; i < length; i++) codes.push_back($urandom_range(0, 15));
+      seeds_of(codes, events, offsets, buckets);
+      foreach (events[i]) begin
+        int phase = events[i] / period;
+        if (next < beats.size() && beats[next].phase < phase) usable = 0;
+        if (next < beats.size() && beats[next].phase == phase) begin
+          role.push_back(next);
+          next++;
+        end else begin
+          role.push_back(-1);
+        end
+      end
+      if (next < beats.size()) usable = 0;
+      foreach (buckets[i]) begin
+        int bucket = buckets[i];
+        int want   = role[i] >= 0 ? ROLE_HITS : ROLE_EMPTY;
+        if (want == ROLE_HITS && (craft_role[bucket] != ROLE_FREE || claim.exists(bucket))) usable = 0;
+        if (want == ROLE_EMPTY && (craft_role[bucket] == ROLE_HITS || (claim.exists(bucket) && claim[bucket] == ROLE_HITS))) usable = 0;
+        if (!claim.exists(bucket) || want == ROLE_HITS) claim[bucket] = want;
+      end
+      if (!usable || craft_rows + beats.size() > 2048) continue;
+
+      foreach (buckets[i]) begin
+        int bucket = buckets[i];
+        if (role[i] < 0) begin
+          if (craft_role[bucket] == ROLE_FREE) craft_role[bucket] = ROLE_EMPTY;
+        end else begin
+          craft_beat_t beat = beats[role[i]];
+          int          row  = craft_rows;
+          craft_rows++;
+          craft_role[bucket] = ROLE_HITS;
+          for (int w = 0; w < beat.count; w++) begin
+            int bin      = int'(beat.word[w]) >> 5;
+            int diagonal = ((bin & 1023) << 5) | (int'(beat.word[w]) & 31);
+            bit strand   = bin[10];
+            int position = strand ? (diagonal - offsets[i]) & 32767 : (diagonal + offsets[i]) & 32767;
+            image[IMAGE_CRAFT][row][32*w +: 32] = position_word(position, strand);
+          end
+          store_directory(IMAGE_CRAFT, bucket, 8 * row, beat.count);
+        end
+      end
+      read_events(channel, codes, words, read_id);
+      return;
+    end
+    fail($sformatf("no code sequence found for a crafted read on channel %0d", channel));
+    words = {};
+  endfunction
+
+  function automatic void craft_bins(int count, output int picked [$]);
+    picked = {};
+    while (picked.size() < count) begin
+      int bin   = $urandom_range(0, 2047);
+      bit fresh = 1;
+      foreach (picked[i]) if (picked[i] == bin) fresh = 0;
+      if (fresh) picked.push_back(bin);
+    end
+  endfunction
+
+  // Words in order, eight to a beat
+  function automatic void craft_pack(int phase, int words [$], ref craft_beat_t beats [$]);
+    craft_beat_t beat;
+    beat.phase = phase;
+    beat.count = 0;
+    beat.word  = '0;
+    foreach (words[i]) begin
+      beat.word[beat.count] = 16'(words[i]);
+      beat.count++;
+      if (beat.count == 8 || i == words.size() - 1) begin
+        beats.push_back(beat);
+        beat.count = 0;
+        beat.word  = '0;
+      end
+    end
+  endfunction
+
+  // Column plan: the target bin takes the given column at the first
+  // evaluation, below bins of two votes, then gets one hit per seed with
+  // in-bin offsets constant, falling or rising by the drift, or split by a
+  // step of drift + 1. Interleaved hits on column 0 alternate their in-bin
+  // offsets by 16, so they never chain.
+  function automatic void plan_column(int column, int total, int first, int pattern, bit interleave, int drift,
+                                      output craft_beat_t beats [$]);
+    int picked [$];
+    int words [$];
+    int target;
+    int start;
+    craft_bins(column + 1, picked);
+    target = picked[column];
+    beats  = {};
+    for (int i = 0; i < column; i++) begin
+      words.push_back(picked[i] * 32);
+      words.push_back(picked[i] * 32);
+    end
+    words.push_back(target * 32 + int'($urandom_range(0, 31)));
+    craft_pack(0, words, beats);
+
+    case (pattern)
+      1:       start = drift * (total - 1) + 2 * int'($urandom_range(0, (31 - drift * (total - 1)) / 2));
+      2:       start = 2 * int'($urandom_range(0, (31 - drift * (total - 1)) / 2));
+      default: start = int'($urandom_range(0, 31));
+    endcase
+    for (int i = 0; i < total; i++) begin
+      int phase = i < first ? 1 : 2;
+      int inbin;
+      case (pattern)
+        0:       inbin = start;
+        1:       inbin = start - drift * i;
+        2:       inbin = start + drift * i;
+        default: inbin = (i < total / 2) ? start : (start + drift + 1) % 32;
+      endcase
+      words = {target * 32 + inbin};
+      craft_pack(phase, words, beats);
+      if (interleave && column > 0) begin
+        words = {picked[0] * 32 + 16 * (i % 2)};
+        craft_pack(phase, words, beats);
+      end
+    end
+  endfunction
+
+  // Replacement plan: column 6 holds a bin with hits in the log until the
+  // second evaluation drops it from the set, and a new bin takes the column.
+  // The new bin's hits continue the old bin's in-bin offset, so only the
+  // entries written after that evaluation may chain.
+  function automatic void plan_replace(int after, output craft_beat_t beats [$]);
+    int picked [$];
+    int words [$];
+    int raise [$];
+    int old_bin;
+    int low_bin;
+    int new_bin;
+    int inbin = int'($urandom_range(0, 31));
+    craft_bins(9, picked);
+    old_bin = picked[6];
+    low_bin = picked[7];
+    new_bin = picked[8];
+    beats   = {};
+
+    // Three votes on six bins, two on the old bin, one on a low bin
+    for (int i = 0; i < 6; i++) repeat (3) words.push_back(picked[i] * 32);
+    repeat (2) words.push_back(old_bin * 32 + inbin);
+    words.push_back(low_bin * 32);
+    craft_pack(0, words, beats);
+
+    // The six bins and the low bin rise to five, the old bin to four, and
+    // the new bin arrives with five
+    for (int i = 0; i < 6; i++) repeat (2) raise.push_back(picked[i]);
+    repeat (4) raise.push_back(low_bin);
+    words = {};
+    foreach (raise[i]) words.push_back(raise[i] * 32 + (i < 8 ? 5 : 25));
+    craft_pack(1, words, beats);
+    repeat (2) begin
+      words = {old_bin * 32 + inbin};
+      craft_pack(1, words, beats);
+    end
+    words = {};
+    repeat (5) words.push_back(new_bin * 32 + inbin);
+    craft_pack(1, words, beats);
+
+    repeat (after) begin
+      words = {new_bin * 32 + inbin};
+      craft_pack(2, words, beats);
+    end
+  endfunction
+
+  // Eight bins of four votes, which fill the set
+  function automatic void plan_full(output craft_beat_t beats [$]);
+    int picked [$];
+    int words [$];
+    craft_bins(8, picked);
+    beats = {};
+    foreach (picked[i]) begin
+      int inbin = int'($urandom_range(0, 31));
+      repeat (4) words.push_back(picked[i] * 32 + inbin);
+    end
+    craft_pack(0, words, beats);
+  endfunction
+
+  // One bin of three votes in the given histogram bank
+  function automatic void plan_sparse(int bank, output craft_beat_t beats [$]);
+    int bin = (int'($urandom_range(0, 127)) << 4) | bank;
+    int words [$];
+    beats = {};
+    repeat (3) words.push_back(bin * 32 + int'($urandom_range(0, 31)));
+    craft_pack(0, words, beats);
+  endfunction
+
+  // Eight reads in each group, read c in slot c: column plans, and the
+  // replacement plan in slot 6. Evaluations come at events 24 and 48 and
+  // the close at event 72.
+  task automatic crafted_columns(int round, int chain_len, int drift);
+    bit [63:0] words [32][$];
+    map_enable(0);
+    configure(24, 72, chain_len, drift, 1);
+    craft_begin();
+    for (int g = 0; g < 4; g++) begin
+      for (int c = 0; c < 8; c++) begin
+        craft_beat_t beats [$];
+        bit [63:0]   single [$];
+        int          total = chain_len - 2 + (g + c) % 3;
+        int          first = total / 2 + c % 2;
+        if (c == 6) plan_replace(2 + 2 * round, beats);
+        else        plan_column(c, total, first, (g + c + round) % 4, c % 2 == 1, drift, beats);
+        craft_read(128 * g + 20 + 10 * round + c, 72, 24, beats, single);
+        words[8 * g + c] = single;
+      end
+    end
+    load_image(IMAGE_CRAFT);
+    map_enable(1);
+    for (int c = 0; c < 8; c++) for (int g = 0; g < 4; g++) ev_queue.push_back(words[8 * g + c][0]);
+    for (int i = 1; i < 72; i++) for (int r = 0; r < 32; r++) ev_queue.push_back(words[r][i]);
+    drain_and_finish_reads();
+  endtask
+
+  // Sixteen reads in each group fill every set. Then slots 8 to 15 fill
+  // their sets again while slots 0 to 7 take one bin of three votes, first
+  // in banks 0 to 7, then in banks 8 to 15. Eighth entries left by the
+  // earlier reads must not keep these bins out of the sets.
+  task automatic crafted_sets();
+    bit [63:0] words [3][64][$];
+    map_enable(0);
+    configure(2047, 40, 7, 2, 1);
+    craft_begin();
+    for (int batch = 0; batch < 3; batch++) begin
+      for (int g = 0; g < 4; g++) begin
+        for (int s = 0; s < 16; s++) begin
+          craft_beat_t beats [$];
+          bit [63:0]   single [$];
+          if (batch == 0 || s >= 8) plan_full(beats);
+          else                      plan_sparse(s + 8 * (batch - 1), beats);
+          craft_read(128 * g + 60 + s, 40, 2047, beats, single);
+          words[batch][16 * g + s] = single;
+        end
+      end
+    end
+    load_image(IMAGE_CRAFT);
+    map_enable(1);
+    for (int batch = 0; batch < 3; batch++) begin
+      for (int s = 0; s < 16; s++) for (int g = 0; g < 4; g++) ev_queue.push_back(words[batch][16 * g + s][0]);
+      for (int i = 1; i < 39; i++) begin
+        for (int r = 0; r < 64; r++) if (batch == 0 || r % 16 >= 8) ev_queue.push_back(words[batch][r][i]);
+      end
+      for (int i = 1; i < 40; i++) begin
+        for (int r = 0; r < 64; r++) if (batch != 0 && r % 16 < 8) ev_queue.push_back(words[batch][r][i]);
+      end
+      for (int r = 0; r < 64; r++) if (batch == 0 || r % 16 >= 8) ev_queue.push_back(words[batch][r][39]);
+      drain_and_finish_reads();
+    end
+  endtask
+
+  task automatic test_crafted();
+    craft_beat_t none [$];
+    bit [63:0]   earlier [$];
+    bit [63:0]   held [$];
+    bit [63:0]   other [$];
+
+    // The first read of group 0 (slot 0, generation 1) is decided, then the
+    // core is reset
+    configure(24, 72, 7, 2, 0);
+    craft_begin();
+    craft_read(2, 72, 24, none, earlier);
+    craft_read(2, 72, 24, none, held);
+    craft_read(140, 72, 24, none, other);
+    load_image(IMAGE_CRAFT);
+    map_enable(1);
+    foreach (earlier[i]) ev_queue.push_back(earlier[i]);
+    drain_and_finish_reads();
+    core_reset_assert();
+    step(20);
+    core_reset_release();
+    step(10);
+    wait_status(STATUS_CLEAR_DONE, 1, 50, "histogram clearing after the core reset");
+    configure(24, 72, 7, 2, 0);
+
+    // Loader armed for 45 beats: valid exactly after the last one
+    reg_write(REG_LOAD_ARM, 45);
+    model.arm(45);
+    reg_expect(REG_STATUS, 32'h2, 32'h3);
+    for (int n = 0; n < 44; n++) refill_queue.push_back(image[IMAGE_CRAFT][n]);
+    wait_refill_sent();
+    step(8);
+    reg_expect(REG_LOAD_COUNT, 44, 32'hFFF);
+    reg_expect(REG_STATUS, 32'h2, 32'h3);
+    refill_queue.push_back(image[IMAGE_CRAFT][44]);
+    wait_refill_sent();
+    step(8);
+    reg_expect(REG_LOAD_COUNT, 45, 32'hFFF);
+    reg_expect(REG_STATUS, 32'h1, 32'h3);
+    refill_queue.push_back(image[IMAGE_CRAFT][45]);
+    wait_refill_sent();
+    step(8);
+    reg_expect(REG_LOAD_COUNT, 45, 32'hFFF);
+    reg_expect(REG_DROP_REFILL, 1);
+    expect_equal("model dropped refill beats", model.drop_refill, 1);
+    map_enable(1);
+
+    // Slot 0 of group 0 opens again with generation 1, and a decision of
+    // group 1 passes while it is open
+    for (int i = 0; i < 20; i++) ev_queue.push_back(held[i]);
+    wait_events_sent();
+    step(40);
+    foreach (other[i]) ev_queue.push_back(other[i]);
+    wait_decisions(5000);
+    for (int i = 20; i < 72; i++) ev_queue.push_back(held[i]);
+    drain_and_finish_reads();
+
+    // Chains in every column of every partition, twice
+    crafted_columns(0, 7, 2);
+    crafted_columns(1, 5, 1);
+
+    // Sets after full sets
+    crafted_sets();
+    note($sformatf("%0d crafted reads mapped, %0d code sequences drawn", mapped_seen, craft_draws));
+  endtask
+
+  // ===========================================================================
   // Run control
   // ===========================================================================
 
@@ -2127,6 +2517,7 @@ module rsm_top_tb;
       "mbist":    limit_ns = 80000;
       "dr05":     limit_ns = 100000;
       "dr15":     limit_ns = 60000;
+      "crafted":  limit_ns = 60000;
       default:    limit_ns = 40000;
     endcase
     fork
@@ -2140,7 +2531,7 @@ module rsm_top_tb;
 
     power_up();
     started = 1;
-    if (!(test_name inside {"workload", "mbist", "regs", "refill", "resets", "dr04", "dr05", "dr06", "dr12", "dr13", "dr15"})) begin
+    if (!(test_name inside {"workload", "mbist", "regs", "refill", "resets", "dr04", "dr05", "dr06", "dr12", "dr13", "dr15", "crafted"})) begin
       fail($sformatf("unknown test %s", test_name));
       finished = 1;
     end
@@ -2241,6 +2632,14 @@ module rsm_top_tb;
     wait (started);
     if (test_name == "dr15") begin
       test_dr15();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "crafted") begin
+      test_crafted();
       finished = 1;
     end
   end
