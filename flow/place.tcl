@@ -24,6 +24,47 @@ global_placement -timing_driven -density $place_density
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Where a level names a port buffer, every input whose loads are not a lone
+# buffer or inverter gets one ahead of them, and every output that logic
+# drives (a register gated with the reset, say) one behind the gate. Hold
+# repair buffers most inputs anyway, but not every run, and timing repair
+# would take an unneeded buffer out again, so these are kept.
+if {[info exists port_buffer]} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        lappend cells [[$iterm getInst] getMaster]
+      }
+    }
+    if {[llength $cells] == 0} {
+      continue
+    }
+    if {[llength $cells] == 1 && [regexp {^(BUF|INV|HB)} [[lindex $cells 0] getName]]} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port]
+    set_dont_touch $buffer
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 

@@ -44,6 +44,11 @@ Final                                    map_engine  10_gds     0.0 (+15) 0     
 Final                                    rsm_top     10_gds     +1.7      0          +7.7      2        0     10,258.1   84.8
 lanes-five: final, LANES = 5             map_engine  10_gds     0.0 (+22) 0          +10.4     1        0     12,906.8   65.9
 lanes-five: final, LANES = 5             rsm_top     10_gds     +1.6      0          +7.4      33       0     10,348.8   84.8
+partition-ir-drop: M5 every 2.16 um      map_engine  10_gds     0.0 (+24) 0          +12.4     6        0     12,988.3   66.1
+partition-ir-drop: core-edge straps      map_engine  10_gds     0.0 (+24) 0          +12.3     6        0     12,943.5   66.0
+partition-ir-drop: row-end straps        map_engine  10_gds     0.0 (+19) 0          +12.2     12       0     12,986.0   66.1
+top-ir-drop: M8 and M9 mesh              rsm_top     10_gds     -0.8      -1.1       +8.1      25       0     10,358.8   84.8
+top-ir-drop: M7 over the partitions      rsm_top     10_gds     +0.9      0          +7.8      29       0     10,328.4   84.8
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 
 The placement rows are as the committed placement reports give them, before

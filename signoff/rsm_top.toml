@@ -73,6 +73,20 @@ stage  = "layout"
 reason = "scan flip-flops, lockup latches and chain wiring are added after placement"
 
 [[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
+          "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
+          "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+          "ev_data[42]", "ev_data[43]", "ev_data[44]", "ev_data[45]", "ev_data[46]",
+          "ev_data[47]", "ev_data[48]", "ev_data[49]", "ev_data[50]", "ev_data[51]",
+          "ev_data[52]", "ev_data[53]", "ev_data[54]", "ev_data[55]", "ev_data[56]",
+          "ev_data[57]", "ev_data[58]", "ev_data[59]", "ev_data[60]", "ev_data[61]",
+          "ev_data[62]", "ev_data[63]"]
+reason = "registers are 32-bit words with only their low bits defined, and event bits 63:42 are reserved, as the interface datasheet states"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_chain*_lockup*"]
 reason = "lockup latches where a chain changes clock or crosses a partition boundary"
@@ -94,7 +108,13 @@ scheme = "synchroniser"
 from   = ["u_mbist_ctrl.tap_start_ack", "u_mbist_ctrl.tap_status_ack"]
 reason = "four-phase acknowledge from clk to tck, each through a two-flop synchronizer"
 
-# Status copy for the TAP
+# Status copy for the TAP, outside the scan modes
+[[crossing]]
+scheme = "other"
+from   = ["u_mbist_ctrl.tap_copy"]
+modes  = ["shift", "capture"]
+reason = "no memory test runs and no status request is answered while scan_clk drives the core, so the copy is static in the scan modes"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist_ctrl.tap_copy"]
@@ -108,6 +128,19 @@ modes  = ["func", "mbist"]
 reason = "the chains carry nothing while test_mode is 0, and the tester holds scan_in still"
 
 # Resets
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_engine*"]
+modes  = ["shift", "capture"]
+reason = "each partition releases the core reset through its own synchronizer, which the partition's own sign-off run checks"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_engine*"]
+reason = "each partition releases the core reset through its own synchronizer, which the partition's own sign-off run checks"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_aresetn"]
@@ -133,7 +166,7 @@ reason = "IEEE 1149.1 TAP reset, which clears the TAP registers directly and is 
 
 # Each partition is taken as the specification's estimate of 92 mW at peak
 # (52 mW of SRAM and 40 mW of logic), because the partition has no whole
-# sign-off run whose power the top could read.
+# sign-off run of its current layout whose power the top could read.
 macro_mw.map_engine = 92.0
 
 # Every bump is fed at the points where the M9 straps of its net cross its

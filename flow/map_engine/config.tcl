@@ -78,6 +78,9 @@ set tap_distance       25
 
 set place_density      0.70
 
+# Ports that meet logic get this buffer at placement.
+set port_buffer        BUFx4_ASAP7_75t_R
+
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
