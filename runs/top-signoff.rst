@@ -7,9 +7,9 @@ Run record: top sign-off
 ===========================
 
 The whole sign-off command was started on the top with
-``signoff run signoff/rsm_top.toml -j 6``, on the top's layout of the grid's
-second attempt (run record ``top-ir-drop``) and the partition views of that
-build. The run had not ended when this record was written, after 38
+``signoff run signoff/rsm_top.toml -j 6``, on the top's layout as the flow left
+it at 05:17, with a grid of the run record ``top-ir-drop``, and the partition
+views of that build. The run had not ended when this record was written, after 38
 minutes; the drc, ir, routing, clocks, sdc, constrained, exceptions, goals,
 levels and record checks had not reported. The verdict lines that it had
 printed are listed below. A FAIL there means that every item passed and only
@@ -55,6 +55,6 @@ Three checks were open:
   is not enabled at the top yet.
 
 Slack passed every item in every mode at the slow, typical and fast
-corners, with the partitions timed by their views. Flat timing of the same
-build (``make check-flat``) gives +0.7 ps of setup at the slow corner and
+corners, with the partitions timed by their views. Flat timing of an earlier
+build of the top in this session (``make check-flat``) gave +0.7 ps of setup at the slow corner and
 +2.9 ps of hold at the fast one.
