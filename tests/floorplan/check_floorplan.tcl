@@ -444,7 +444,8 @@ proc check_top {} {
     "[llength $poslists] position-list macros in the spine in columns of [join $sizes { and }] with pins towards the middle, [llength $wrong] astray[listed $wrong]"
 
   # Directories stand back to back, so each has its pins towards the
-  # position-list column on its side.
+  # position-list column on its side. Their backs keep a gap of one halo
+  # (1.08 um), because both carry M4 shapes up to the edge.
   set directories [lsort -command {apply {{a b} {
     expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
   }}} [instances_of [setting directory_macro]]]
@@ -459,7 +460,7 @@ proc check_top {} {
     set ok [expr {[inside $west_box $spine] && [inside $east_box $spine]
                   && [lindex $west_box 1] >= $core_middle - $::tolerance
                   && [lindex $east_box 1] >= $core_middle - $::tolerance
-                  && $gap >= -$::tolerance && $gap <= 1.0
+                  && $gap >= -$::tolerance && $gap <= 2.16
                   && $sides eq {west east}
                   && [lindex $west_box 1] >= $ky2 && [lindex $east_box 1] >= $ky2}]
   }
