@@ -451,13 +451,26 @@ IR        Instruction      Data register
 0001      ``IDCODE``       32 bits, 32'h0000_1001 (no JEDEC code assigned)
 1000      ``MBIST_START``  1 bit; Update-DR with 1 requests a start
 1001      ``MBIST_STATUS`` 88 bits {fail map[81:0], fail, done, run number[3:0]}, run number in
-                           the LSBs; Capture-DR loads the TAP copy
+                           the LSBs; Capture-DR loads the TAP copy once it is held, else zeros
 1111      ``BYPASS``       1 bit
 others    ``BYPASS``
 ========= ================ ==================================================================
 
-Requests cross to ``clk`` through a four-phase request and acknowledge. A start
-refused by the core sets ``ERROR[3]`` and leaves the TAP copy unchanged.
+A start request crosses to ``clk`` through a four-phase request and
+acknowledge. A start refused by the core sets ``ERROR[3]`` and leaves the TAP
+copy unchanged.
+
+The TAP copy is requested through a two-phase request and acknowledge: Update-IR
+that loads ``MBIST_STATUS``, and each Update-DR with ``MBIST_STATUS`` selected,
+toggle the request if the copy for the previous request is held. The core
+loads the copy and toggles its acknowledge; the TAP takes the copy at Capture-DR
+only when the synchronized acknowledge equals the request. With ``tck`` at
+50 MHz the copy is held after the second rising edge of ``tck`` that follows
+the request, so a capture on the third reads it, as on the path Update-IR,
+Run-Test/Idle, Select-DR-Scan, Capture-DR.
+The shortest path, Update-IR or Update-DR straight to Select-DR-Scan and
+Capture-DR, captures zeros: a reader that sees run number 0 and done 0 after a
+run stays one or more cycles in Run-Test/Idle and reads again.
 
 9 Partition ports
 =================

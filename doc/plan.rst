@@ -17,7 +17,7 @@ rules and registers are those of the Jelep-RSM interface datasheet, and this
 document specifies everything behind them.
 
 :Status: RTL frozen at commit c203550. A later RTL change needs a reason from a
-   report, a review or a failing test. The areas and power figures in sections
+   report, a review or a failing test; section 11 lists each one. The areas and power figures in sections
    9 and 10 are first estimates; the outlines that the synthesized RTL fixes
    at 63% starting utilization are given in section 9.6.
 
@@ -403,10 +403,12 @@ The clock and reset crossings are listed below.
 From              To                Kind         Scheme
 ================= ================= ============ =====================================================
 ``axi_clk``       ``clk`` and back  synchronous  timed, single cycle, registered on both sides
-``tck``           ``clk`` and back  asynchronous four-phase request and acknowledge, each through a
+``tck``           ``clk`` and back  asynchronous start: four-phase request and acknowledge; status:
+                                                 two-phase request and acknowledge; each through a
                                                  two-flop synchronizer without reset. Data is held
                                                  while the request is up, and results are read from
-                                                 a copy loaded for the TAP.
+                                                 a copy loaded for the TAP, whose load at Capture-DR
+                                                 the synchronized acknowledge enables.
 Reset ports       each domain       asynchronous asserted at once, released through a two-stage
                                                  synchronizer per domain and per partition
 ================= ================= ============ =====================================================
@@ -781,3 +783,20 @@ flight. A close accepted at edge *c* gives its decision at edge *c* + 2 + *E*,
 which gives *E*. A second slot is prepared in the same way, and one hit to a
 new bin (not a candidate) is accepted at edge 0 and a close at edge 1. Its
 decision comes at edge *W* + 1 + *E*, and the figure is *W*.
+
+11 Changes after RTL freeze
+===========================
+
+Each RTL change after the freeze at commit c203550 is listed with the report,
+review or failing test that called for it.
+
+======================= ===================================== ==========================================
+Change                  Reason                                What changed
+======================= ===================================== ==========================================
+TAP status copy         the crossing check of the top's       the status request became two-phase and
+                        sign-off run ``top-signoff``: the     is made at Update-IR and Update-DR; the
+                        TAP loaded the copy at Capture-DR     TAP loads the copy only when the
+                        with no select from the synchronized  synchronized acknowledge equals the
+                        acknowledge                           request, and zeros otherwise (interface
+                                                              datasheet, section 8)
+======================= ===================================== ==========================================

@@ -9,9 +9,11 @@ module jtag_tap (
   input  logic        tdi,
   output logic        tdo,
 
-  // requests to the core, four-phase
+  // start request to the core, four-phase
   output logic        start_req,
   input  logic        start_ack,
+  // status request to the core, two-phase: each request toggles status_req,
+  // and status_ack equals it once the copy for that request is held
   output logic        status_req,
   input  logic        status_ack,
 
@@ -120,10 +122,11 @@ module jtag_tap (
   logic        bypass_shift;
   logic        start_shift;
   logic [87:0] status_shift;
+  logic        status_copy_held;
 
-  // The status copy was loaded by the request made on entering Capture-DR,
-  // a full TCK period before this capture, and holds still until the next
-  // request, so it is sampled here without synchronizers.
+  // The status copy is taken only when the synchronized acknowledge equals
+  // the request, that is when the copy for the last request is held and
+  // stays still until the next one. A capture that comes sooner loads zeros.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       idcode_shift <= 32'd0;
@@ -135,7 +138,7 @@ module jtag_tap (
       bypass_shift <= 1'b0;
       start_shift  <= 1'b0;
       if (sel_status) begin
-        status_shift <= status_copy;
+        status_shift <= status_copy_held ? status_copy : 88'd0;
       end
     end else if (state == SHIFT_DR) begin
       if (sel_idcode) begin
@@ -171,7 +174,16 @@ module jtag_tap (
     .data_out (status_ack_sync)
   );
 
-  // a request rises only when the previous handshake has fully returned
+  // A start request rises only when the previous handshake has fully
+  // returned. A status request is made when MBIST_STATUS enters the
+  // instruction register and at each Update-DR with it selected, and only
+  // once the copy for the previous request is held.
+  logic status_request;
+
+  assign status_copy_held = status_ack_sync == status_req;
+  assign status_request   = ((state == UPDATE_IR) && (ir_shift == IR_MBIST_STATUS)) ||
+                            ((state == UPDATE_DR) && sel_status);
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_req  <= 1'b0;
@@ -182,10 +194,8 @@ module jtag_tap (
       end else if ((state == UPDATE_DR) && sel_start && start_shift && !start_req) begin
         start_req <= 1'b1;
       end
-      if (status_ack_sync) begin
-        status_req <= 1'b0;
-      end else if ((state == SELECT_DR_SCAN) && !tms && sel_status && !status_req) begin
-        status_req <= 1'b1;
+      if (status_request && status_copy_held) begin
+        status_req <= ~status_req;
       end
     end
   end

@@ -66,14 +66,16 @@ module mbist_ctrl (
   );
 
   // Each acknowledge follows its request, also in reset, so a request that
-  // is high across a core reset is absorbed and never starts a run.
+  // is high across a core reset is absorbed and never starts a run. The
+  // start request is four-phase and acts on its rising edge; the status
+  // request is two-phase and acts on either edge.
   always_ff @(posedge clk) begin
     tap_start_ack  <= start_req_sync;
     tap_status_ack <= status_req_sync;
   end
 
   assign tap_start_event  = rst_n & start_req_sync & ~tap_start_ack;
-  assign tap_status_event = rst_n & status_req_sync & ~tap_status_ack;
+  assign tap_status_event = rst_n & (status_req_sync ^ tap_status_ack);
 
   // ---------------------------------------------------------------------------
   // Start
