@@ -65,6 +65,91 @@ if {[info exists port_buffer]} {
 }
 
 # -----------------------------------------------------------------------------
+# Reset branches to the ports
+# -----------------------------------------------------------------------------
+
+# Where a level names its reset synchronizers, each gate that holds an output
+# low in reset takes the synchronized reset through a buffer of its own,
+# straight from the synchronizer. On the shared reset tree the gate sat behind
+# the hold buffers that the registers' removal checks call for, and flat
+# timing missed the port budget by 25 ps.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc reset_root {net} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    foreach pattern $::reset_synchronizers {
+      if {[string match $pattern [$inst getName]]} {
+        return $net
+      }
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+if {[info exists reset_synchronizers]} {
+  set branches [dict create]
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$bterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set gate [$driver getInst]
+    if {[string match *_port_buffer* [$gate getName]]} {
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal]} {
+          set driver [driver_of [$iterm getNet]]
+        }
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set gate [$driver getInst]
+    }
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set root [reset_root [$iterm getNet]]
+      if {$root ne "NULL"} {
+        $iterm disconnect
+        $iterm connect $root
+        dict lappend branches [$root getName] [$gate getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set count 0
+  dict for {root pins} $branches {
+    insert_buffer -buffer_cell $port_buffer -load_pins $pins \
+      -buffer_name port_reset_buffer_$count -net_name port_reset_$count
+    puts "reset branch $count from $root: [llength $pins] gates"
+    incr count
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 

@@ -100,6 +100,11 @@ proc constrain_pins {} {
   set_io_pin_constraint -region bottom:$spine -pin_names $south
 }
 
+# Every port that meets logic gets a buffer, and the gates that hold the
+# handshake outputs low in reset a reset branch of their own.
+set port_buffer         BUFx4_ASAP7_75t_R
+set reset_synchronizers {u_core_reset.stage2* u_axi_reset.stage2*}
+
 # -----------------------------------------------------------------------------
 # Taps
 # -----------------------------------------------------------------------------
