@@ -1,0 +1,18 @@
+name,figure,value
+map_engine,bench_hit_to_write_cycles,7
+map_engine,bench_hits_per_cycle,5.978
+map_engine,bench_lanes,5
+map_engine,cell_area_um2,12999.7
+map_engine,core_area_um2,38041.4
+map_engine,die_area_um2,38888.7
+map_engine,excepted_endpoints,80
+map_engine,exceptions,10
+map_engine,hits_per_lane_cycle,1.1956
+map_engine,hold_slack_ns,0.009341
+map_engine,max_delays_ns,0.3
+map_engine,period_ns,0.7143
+map_engine,power_mw,174.308
+map_engine,setup_slack_ns,0
+map_engine,synth_cells,76476
+map_engine,timed_endpoints,127044
+map_engine,wire_length_um,577936
