@@ -738,8 +738,11 @@ Run                 Stimulus and checks                                         
                     accesses at the first accepting edges
 ``dr04``            Events of one slot at distances of 1, 2 and 3 cycles, and slots 5, DR-04
                     9, 5, 9 in consecutive cycles
-``dr05``            Each reset alone after a TAP-started run, which starts no run, and DR-05
-                    an AXI start within 40 ns of a TAP Capture-DR
+``dr05``            Each reset alone after a TAP-started run, which starts no run, an  DR-05
+                    AXI start within 40 ns of a TAP Capture-DR, and the TAP status
+                    copy read through one Run-Test/Idle cycle after Update-IR and
+                    after Update-DR, with zeros when either goes straight to
+                    Select-DR-Scan
 ``dr06``            17 reads in one group with ``dec_ready`` low for 1,000 cycles,     DR-06
                     then a core reset in mid-traffic
 ``dr12``            Reverse-strand and forward reads made from a code sequence by the  DR-12

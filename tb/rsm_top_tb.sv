@@ -755,6 +755,11 @@ module rsm_top_tb;
     tap_request(TAP_RAW, length, tdi_bits, tms_bits, 0, unused);
   endtask
 
+  task automatic tap_raw_read(input int length, input bit [127:0] tms_bits, input bit [127:0] tdi_bits,
+                              output bit [127:0] tdo_bits);
+    tap_request(TAP_RAW, length, tdi_bits, tms_bits, 0, tdo_bits);
+  endtask
+
   task automatic tap_read_idcode(output bit [31:0] code);
     bit [127:0] out;
     tap_dr(32, '0, out);
@@ -1759,6 +1764,114 @@ module rsm_top_tb;
     wait_status(STATUS_CLEAR_DONE, 1, 50, "histogram clearing after the memory test");
   endtask
 
+  // Raw TAP paths, built cycle by cycle
+  typedef struct {
+    int         length;
+    bit [127:0] tms_bits;
+    bit [127:0] tdi_bits;
+  } tap_path_t;
+
+  function automatic void path_cycle(inout tap_path_t path, input bit tms_value, input bit tdi_value = 0);
+    if (path.length >= 128) begin
+      fail("raw TAP path longer than 128 cycles");
+      return;
+    end
+    path.tms_bits[path.length] = tms_value;
+    path.tdi_bits[path.length] = tdi_value;
+    path.length++;
+  endfunction
+
+  // From Run-Test/Idle or an Update state to Update-IR
+  function automatic void path_ir(inout tap_path_t path, input bit [3:0] instruction);
+    path_cycle(path, 1);
+    path_cycle(path, 1);
+    path_cycle(path, 0);
+    path_cycle(path, 0);
+    for (int i = 0; i < 4; i++) path_cycle(path, i == 3, instruction[i]);
+    path_cycle(path, 1);
+  endfunction
+
+  // From Run-Test/Idle or an Update state to Update-DR. The result is the
+  // cycle whose TDO sample holds bit 0 of the captured register.
+  function automatic int path_dr(inout tap_path_t path, input int length);
+    int first;
+    path_cycle(path, 1);
+    path_cycle(path, 0);
+    path_cycle(path, 0);
+    first = path.length;
+    for (int i = 0; i < length; i++) path_cycle(path, i == length - 1);
+    path_cycle(path, 1);
+    return first;
+  endfunction
+
+  function automatic void path_idle(inout tap_path_t path, input int count);
+    repeat (count) path_cycle(path, 0);
+  endfunction
+
+  // Status copy on each path from an Update state to Capture-DR. Every path
+  // ends in Run-Test/Idle, because TMS holds its last value between requests.
+  task automatic check_status_paths(input bit [87:0] copy);
+    tap_path_t  path;
+    bit [127:0] tdo_bits;
+    int         first;
+    int         second;
+
+    // Update-IR, Run-Test/Idle, Select-DR-Scan, Capture-DR
+    path = '{0, '0, '0};
+    path_ir(path, IR_MBIST_STATUS);
+    path_idle(path, 1);
+    first = path_dr(path, 88);
+    path_idle(path, 1);
+    tap_raw_read(path.length, path.tms_bits, path.tdi_bits, tdo_bits);
+    if (tdo_bits[first +: 88] != copy) begin
+      fail($sformatf("TAP status read through Run-Test/Idle after Update-IR reads %022h, not the copy %022h",
+                     tdo_bits[first +: 88], copy));
+    end
+
+    // Update-IR straight to Select-DR-Scan
+    path = '{0, '0, '0};
+    path_ir(path, IR_MBIST_STATUS);
+    first = path_dr(path, 88);
+    path_idle(path, 1);
+    tap_raw_read(path.length, path.tms_bits, path.tdi_bits, tdo_bits);
+    if (tdo_bits[first +: 88] != 0) begin
+      fail($sformatf("TAP status captured straight after Update-IR reads %022h, not zeros", tdo_bits[first +: 88]));
+    end
+
+    // Two scans, the second straight from Update-DR. The first scan shifts
+    // only the low byte so that both fit in one raw request.
+    tap_idle(4);
+    path = '{0, '0, '0};
+    first  = path_dr(path, 8);
+    second = path_dr(path, 88);
+    path_idle(path, 1);
+    tap_raw_read(path.length, path.tms_bits, path.tdi_bits, tdo_bits);
+    if (tdo_bits[first +: 8] != copy[7:0]) begin
+      fail($sformatf("first of two TAP status scans reads %02h, not the copy's low byte %02h",
+                     tdo_bits[first +: 8], copy[7:0]));
+    end
+    if (tdo_bits[second +: 88] != 0) begin
+      fail($sformatf("TAP status captured straight after Update-DR reads %022h, not zeros", tdo_bits[second +: 88]));
+    end
+
+    // Two scans with one Run-Test/Idle cycle between them
+    tap_idle(4);
+    path = '{0, '0, '0};
+    first  = path_dr(path, 8);
+    path_idle(path, 1);
+    second = path_dr(path, 88);
+    path_idle(path, 1);
+    tap_raw_read(path.length, path.tms_bits, path.tdi_bits, tdo_bits);
+    if (tdo_bits[first +: 8] != copy[7:0]) begin
+      fail($sformatf("first of two TAP status scans with an idle cycle reads %02h, not the copy's low byte %02h",
+                     tdo_bits[first +: 8], copy[7:0]));
+    end
+    if (tdo_bits[second +: 88] != copy) begin
+      fail($sformatf("TAP status read through Run-Test/Idle after Update-DR reads %022h, not the copy %022h",
+                     tdo_bits[second +: 88], copy));
+    end
+  endtask
+
   task automatic test_dr05();
     longint done_cycle;
 
@@ -1768,6 +1881,9 @@ module rsm_top_tb;
     reg_expect(REG_MBIST_STATUS, 32'h12, 32'hF7);
     model.memory_test_passed();
     wait_status(STATUS_CLEAR_DONE, 1, 50, "histogram clearing after the memory test");
+
+    // TAP copy of the finished run
+    check_status_paths({82'b0, 1'b0, 1'b1, 4'd1});
 
     // Mapping traffic on a fresh index
     make_reference(6000, 300);
