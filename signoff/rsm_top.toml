@@ -164,10 +164,12 @@ reason = "IEEE 1149.1 TAP reset, which clears the TAP registers directly and is 
 
 [power]
 
-# Each partition is taken as the specification's estimate of 92 mW at peak
-# (52 mW of SRAM and 40 mW of logic), because the partition has no whole
-# sign-off run of its current layout whose power the top could read.
-macro_mw.map_engine = 92.0
+# Each partition is a load of 103.3 mW, its own sign-off run's power at the
+# peak workload with the SRAMs at the specification's figures. That run adds
+# the figures (52 mW) to the SRAM models' own Liberty power (71.0 mW), and
+# its 174.3 mW therefore counts the SRAMs twice. The top's own SRAMs are
+# still counted both ways.
+macro_mw.map_engine = 103.3
 
 # Every bump is fed at the points where the M9 straps of its net cross its
 # 16 um landing pad, and at the M8 vias under it. The two monitor sites are
