@@ -65,3 +65,45 @@ Four items were open:
 
 ``record`` had no row in ``runs/signoff.csv`` yet. A whole run with
 ``--record`` writes it once the grid is final.
+
+Passing run
+-----------
+
+After the denser grid and the port buffers of commit 6466e05, a whole run
+with ``--record`` (build of commit fc10583) failed only on the three pending
+rows, which had nothing left under them. It wrote the partition's rows of
+``runs/signoff.csv``. With the rows removed, the run at commit 79d50c0,
+``signoff run signoff/map_engine.toml -j 6``, gave the verdict below in 45
+minutes.
+
+::
+
+    PASS  electrical   25 of 25 items passed, 1131 s
+    PASS  slack        84 of 84 items passed, 1141 s
+    PASS  ir           2 of 2 items passed, 1293 s
+    PASS  drc          3 of 3 items passed, 1734 s
+    PASS  clocks       20 of 20 items passed, 2644 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS map_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are compared with the first run's below.
+
+============================== ========================= ===========================
+Figure                         First run (1a14da3)       Passing run (79d50c0)
+============================== ========================= ===========================
+Setup slack, func, SS          +28.4 ps                  +26.7 ps
+Hold slack, FF                 +10.5 ps                  +9.3 ps
+Clock latency, skew            182.6 ps, 17.7 ps         190.3 ps, 20.5 ps
+Port skew, clock slew          7.0 ps, 31.1 ps           11.5 ps, 30.6 ps
+Power at the workload          173.9 mW                  174.3 mW
+Static drop                    1.13% VDD, 1.32% VSS      0.29%
+Utilization                    65.9%                     66.1%
+Lines, branches covered        not kept                  99.7%, 99.7%
+Mutants killed                 not kept                  86.7% (control 90.0%)
+============================== ========================= ===========================
+
+The power of 174.3 mW holds 71.0 mW of the SRAM models' own Liberty power
+and the specification's SRAM figures of 52 mW on top of it. By the
+specification the SRAMs draw their figures alone, so the partition's peak
+power is 103.3 mW, and the top takes each partition as that load.
