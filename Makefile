@@ -315,6 +315,8 @@ ci:
 	@$(call ci_step,flavour-check,$(MAKE) --no-print-directory check-vt)
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory final equiv)
 	@$(call ci_known,flat-timing,flat_timing,$(MAKE) --no-print-directory check-flat)
+	@$(call ci_step,clock-trees,$(MAKE) --no-print-directory check-clocks)
+	@$(call ci_step,clock-trees-fault,$(MAKE) --no-print-directory check-clocks-fault)
 	@$(call ci_step,mbist-routed,$(MAKE) --no-print-directory check-mbist-gate)
 	@missed=$$(grep -c '^miss' $(CI_STEPS)); [ "$$missed" -eq 0 ] || echo "ci: $$missed known misses, listed in signoff/pending"
 	@passed=$$(grep -c '^pass' $(CI_STEPS)); failed=$$(grep -c '^fail' $(CI_STEPS)); \
@@ -339,6 +341,7 @@ signoff:
 	@$(call ci_step,flavour-check,$(MAKE) --no-print-directory check-vt)
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
 	@$(call ci_known,flat-timing,flat_timing,$(MAKE) --no-print-directory check-flat)
+	@$(call ci_step,clock-trees,$(MAKE) --no-print-directory check-clocks)
 	@$(call ci_step,mbist-routed,$(MAKE) --no-print-directory check-mbist-gate)
 	@missed=$$(grep -c '^miss' $(CI_STEPS)); [ "$$missed" -eq 0 ] || echo "ci: $$missed known misses, listed in signoff/pending"
 	@passed=$$(grep -c '^pass' $(CI_STEPS)); failed=$$(grep -c '^fail' $(CI_STEPS)); \
@@ -705,3 +708,9 @@ check-mbist-gate-fault: $(XCHECK_CELLS)
 	python3 tests/mbist_gate/make_fault.py --model tb/models/fakeram_256x64.sv --part u_engine2 \
 	  --part 'g_bank[5].' --row 37 --bit 11 --out $(MBIST_DIR)/fault/fakeram_256x64.sv
 	@$(call check_expect_failure,mbist_gate fault,( $(call mbist_run,$(MBIST_DIR)/fault/fakeram_256x64.sv $(filter-out %/fakeram_256x64.sv,$(MBIST_MODELS)),$(MBIST_DIR)/fault) ),$(MBIST_DIR)/fault/sim.log,'fail map bit 51: u_engine2 histogram bank 5$$' 'failing macros: 1$$' '^FAIL mbist_gate')
+
+# -----------------------------------------------------------------------------
+# Own check of the clock trees
+# -----------------------------------------------------------------------------
+
+include tools/clocks.mk

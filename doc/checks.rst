@@ -562,3 +562,66 @@ finds its instance by its path, so the other 63 banks keep the original
 behaviour. The check failed as it should, with ``MBIST_STATUS`` 0x16 (done,
 failure, run 1) and the fail map naming bit 51 alone (10 + 18 x 2 + 5,
 ``u_engine2`` histogram bank 5).
+
+9 Clock tree check
+==================
+
+9.1 Method
+----------
+
+``tests/clocks/clock_sinks.tcl`` writes the clock arrival at every register
+and macro clock pin in mode ``func``. It runs in the router three times for
+each corner: on the routed partition alone, on the routed top with the
+partition's timing view, and on the flat top as in section 7.
+``tests/clocks/clock_report.py`` then reports the minimum, maximum and mean
+insertion delay from the clock port, and the skew, over all sinks, over
+flip-flops and over SRAM clock pins, for ``clk`` and, at the top, ``axi_clk``.
+Delays are nominal. The minimum takes early arrivals, the maximum late ones,
+and the skew is their difference. At the top the check adds each partition's
+minimum and maximum clock tree path from its view, at the slew at its clock
+pin, to the arrival there, and reports the imbalance against the mean of the
+top's own flip-flops. The flat run gives the same figures from the
+partitions' own registers.
+
+The specification sets no limit on skew or insertion. The check fails when a
+sink has no arrival, when ``clk`` or ``axi_clk`` is missing, when a table or
+view cannot be read, or when the view's insertion differs from the
+partition's measured one by more than 1 ps, a rule of the check itself
+because the views are written from the same layout.
+
+9.2 Running
+-----------
+
+``make check-clocks`` runs both corners in about a minute and writes
+``build/checks/clocks/``. ``make check-clocks-fault`` removes one SRAM clock
+buffer from a copy of the partition netlist and adds 20 ps to a copy of its
+view, and passes when each copy fails.
+
+9.3 Results
+-----------
+
+The run on the final layouts of commit fc10583 gave the figures below, in ps
+(minimum, maximum and mean insertion, then skew). A negative imbalance means
+that the partition's registers are clocked before the top's own flip-flops.
+
+================================ ============================== ==============================
+Group                            SS                             FF
+================================ ============================== ==============================
+Partition, 15,161 flip-flops     168.8, 194.9, 180.2; 26.1      113.5, 139.4, 124.2; 25.8
+Partition, 18 SRAMs              185.5, 206.9, 195.7; 21.4      120.9, 139.8, 130.7; 18.9
+Top, 13,981 flip-flops           383.6, 423.7, 403.3; 40.0      251.9, 291.5, 271.8; 39.6
+Top, 10 SRAMs                    404.4, 439.2, 422.1; 34.7      265.7, 296.6, 281.6; 30.9
+Top, ``axi_clk``, 160 flip-flops 405.5, 422.1, 414.1; 16.7      258.6, 268.5, 263.7; 9.9
+Imbalance with views             -11.1 to -7.8                  -8.3 to -1.8
+Flat, all ``clk`` sinks          365.0, 439.2, 391.0; 74.1      246.7, 296.6, 265.8; 49.9
+Flat imbalance                   -16.7 to -13.5                 -10.8 to -4.3
+================================ ============================== ==============================
+
+The fault run failed as it should on both copies::
+
+    FAIL clocks slow: 1 checks failed, first: map_engine: no clock arrival at 1 of 15211 sinks: g_bank[0].u_bank.u_sram.u_macro/clk
+    FAIL clocks slow: 1 checks failed, first: map_engine: the view states max insertion 226.9 ps against 206.9 ps in the layout
+
+Only mode ``func`` at SS and FF is measured. Whether each SRAM clock pin
+hangs on the register tree is not checked by structure; the arrivals only
+show it.
