@@ -31,7 +31,18 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # buffer or inverter gets one ahead of them, and every output that logic
 # drives (a register gated with the reset, say) one behind the gate. Hold
 # repair buffers most inputs anyway, but not every run, and timing repair
-# would take an unneeded buffer out again, so these are kept.
+# would take an unneeded buffer out again, so these are kept. A clock port
+# whose loads are all clock pins gets the tree's root buffer instead; one
+# that enters logic first (a clock multiplexer) gets a port buffer too.
+proc clock_pins_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 if {[info exists port_buffer]} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -41,7 +52,10 @@ if {[info exists port_buffer]} {
   }
   foreach bterm [[block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getName] in $clock_ports && [clock_pins_only $net]} {
       continue
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]

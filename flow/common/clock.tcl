@@ -211,7 +211,16 @@ proc balance_clock {port clock reference corner cell tolerance report} {
     if {$added >= 40} {
       error "balance_clock: $clock still [expr {$target - $arrival}] early after $added buffers"
     }
-    insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+    # Ahead of the net's loads rather than after its driver, which may be a
+    # port buffer that the flow keeps untouched.
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    # The net keeps its driver, so the next buffer goes ahead of this one.
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
       -buffer_name ${clock}_balance -net_name ${clock}_balance
     incr added
     estimate_parasitics -placement
