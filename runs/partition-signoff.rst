@@ -107,3 +107,24 @@ The power of 174.3 mW holds 71.0 mW of the SRAM models' own Liberty power
 and the specification's SRAM figures of 52 mW on top of it. By the
 specification the SRAMs draw their figures alone, so the partition's peak
 power is 103.3 mW, and the top takes each partition as that load.
+
+Run on a rebuilt build folder
+-----------------------------
+
+The build folder was rebuilt from the sources at commit 9bcb1af, whose flow
+change leaves the partition's layout byte for byte as before (its final DEF,
+netlist and placement compare equal with those of a build in a second
+folder). ``signoff run signoff/map_engine.toml -j 6`` then took 97 minutes,
+with the top's rebuild and the own checks running beside it, and gave the
+same verdict and figures:
+
+::
+
+    PASS  slack        84 of 84 items passed, 2354 s
+    PASS  ir           2 of 2 items passed, 3080 s
+    PASS  drc          3 of 3 items passed, 3353 s
+    PASS  clocks       20 of 20 items passed, 5832 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS map_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is the run that the top's levels check reads.
