@@ -467,6 +467,14 @@ instances, because their clock comes from one tree and their wires from one
 file. Every session found 37 drivers without load, 42 unused inputs and, in
 ``func`` and ``mbist``, 72 cut pins.
 
+The last run, on the final layouts of both levels in the build of commit
+9bcb1af, also passed every session: setup +3.8 ps at the slow corner in
+``func`` and ``mbist`` (0.0 ps in ``shift`` and ``capture``, the lock-up
+latches) and hold +7.0 ps at the fast corner in every mode, with +21.2 ps of
+setup and +12.1 ps of hold inside the partitions. Its worst setup path runs
+from ``u_engine2``'s reset synchronizer to a register of the top's hit
+dispatch.
+
 7.7 Bad inputs
 --------------
 
@@ -600,7 +608,7 @@ view, and passes when each copy fails.
 9.3 Results
 -----------
 
-The run on the final layouts of commit fc10583 gave the figures below, in ps
+The run on the final layouts of commit 9bcb1af gave the figures below, in ps
 (minimum, maximum and mean insertion, then skew). A negative imbalance means
 that the partition's registers are clocked before the top's own flip-flops.
 
@@ -609,12 +617,12 @@ Group                            SS                             FF
 ================================ ============================== ==============================
 Partition, 15,161 flip-flops     168.8, 194.9, 180.2; 26.1      113.5, 139.4, 124.2; 25.8
 Partition, 18 SRAMs              185.5, 206.9, 195.7; 21.4      120.9, 139.8, 130.7; 18.9
-Top, 13,981 flip-flops           383.6, 423.7, 403.3; 40.0      251.9, 291.5, 271.8; 39.6
-Top, 10 SRAMs                    404.4, 439.2, 422.1; 34.7      265.7, 296.6, 281.6; 30.9
-Top, ``axi_clk``, 160 flip-flops 405.5, 422.1, 414.1; 16.7      258.6, 268.5, 263.7; 9.9
-Imbalance with views             -11.1 to -7.8                  -8.3 to -1.8
-Flat, all ``clk`` sinks          365.0, 439.2, 391.0; 74.1      246.7, 296.6, 265.8; 49.9
-Flat imbalance                   -16.7 to -13.5                 -10.8 to -4.3
+Top, 13,981 flip-flops           405.5, 448.0, 423.2; 42.5      265.4, 295.7, 277.8; 30.4
+Top, 10 SRAMs                    427.7, 459.4, 443.2; 31.7      278.3, 298.0, 287.2; 19.7
+Top, ``axi_clk``, 160 flip-flops 421.9, 439.3, 430.6; 17.4      265.9, 276.7, 271.4; 10.8
+Imbalance with views             -6.5 to +4.9                   -5.5 to +9.3
+Flat, all ``clk`` sinks          389.7, 459.4, 418.0; 69.7      255.6, 304.1, 277.7; 48.6
+Flat imbalance                   -12.2 to -0.7                  -8.0 to +6.9
 ================================ ============================== ==============================
 
 The fault run failed as it should on both copies::

@@ -49,6 +49,8 @@ partition-ir-drop: core-edge straps      map_engine  10_gds     0.0 (+24) 0     
 partition-ir-drop: row-end straps        map_engine  10_gds     0.0 (+19) 0          +12.2     12       0     12,986.0   66.1
 top-ir-drop: M8 and M9 mesh              rsm_top     10_gds     -0.8      -1.1       +8.1      25       0     10,358.8   84.8
 top-ir-drop: M7 over the partitions      rsm_top     10_gds     +0.9      0          +7.8      29       0     10,328.4   84.8
+top-closure: port buffers, reset branch  rsm_top     10_gds     +0.4      0          +7.4      20       0     10,342.3   84.8
+top-closure: clock port buffers         rsm_top     10_gds     +1.0      0          +7.0      62       0     10,295.0   84.7
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 
 The placement rows are as the committed placement reports give them, before
