@@ -53,12 +53,10 @@ paths inside the partitions keep +21.2 ps.
 2 Last whole run
 ================
 
-``signoff run signoff/rsm_top.toml -j 6 --record`` was started at 14:40 on
-the build of commit 9bcb1af, after the partition's whole run on the same
-build had passed (run record ``partition-signoff``). When this record was
-written, after 138 minutes, it had printed the lines below; drc (452 of 479
-windows read), routing, clocks, sdc, constrained, exceptions, levels, goals
-and record had not reported, and no verdict had been given.
+``signoff run signoff/rsm_top.toml -j 6 --record`` ran from 14:40 on the
+build of commit 9bcb1af, after the partition's whole run on the same build
+had passed (run record ``partition-signoff``). It took 153 minutes and wrote
+the top's rows of ``runs/signoff.csv``. Its verdict is SIGNOFF PASS:
 
 ::
 
@@ -86,8 +84,19 @@ and record had not reported, and no verdict had been given.
     PASS  ir           2 of 2 items passed, 3238 s
     PASS  macros       15 of 15 items passed, 3470 s
     PASS  mutants      2 of 2 items passed, 6010 s
+    PASS  exceptions   3 of 3 items passed, 8429 s
+    PASS  constrained  33 of 33 items passed, 8430 s
+    PASS  clocks       38 of 38 items passed, 8430 s
+    PASS  sdc          41 of 41 items passed, 8432 s
+    PASS  drc          3 of 3 items passed, 8812 s
+    PASS  routing      6 of 6 items passed, 9184 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rsm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The figures read from the run's reports so far:
+The run gave 576.2 mW at the workload. Its figures from the reports:
 
 ============================== =================================================
 Figure                         Value
