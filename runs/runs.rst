@@ -50,7 +50,12 @@ partition-ir-drop: row-end straps        map_engine  10_gds     0.0 (+19) 0     
 top-ir-drop: M8 and M9 mesh              rsm_top     10_gds     -0.8      -1.1       +8.1      25       0     10,358.8   84.8
 top-ir-drop: M7 over the partitions      rsm_top     10_gds     +0.9      0          +7.8      29       0     10,328.4   84.8
 top-closure: port buffers, reset branch  rsm_top     10_gds     +0.4      0          +7.4      20       0     10,342.3   84.8
-top-closure: clock port buffers         rsm_top     10_gds     +1.0      0          +7.0      62       0     10,295.0   84.7
+top-closure: clock port buffers          rsm_top     10_gds     +1.0      0          +7.0      62       0     10,295.0   84.7
+routing-overflow: reference              map_engine  8_droute   0.0       0          +12.1     16       0     12,999.7   66.1
+routing-overflow: routing aim 0.9        map_engine  7_groute   0.0       0          +10.0     1        —     13,013.2   —
+routing-overflow: routing aim 0.9        rsm_top     7_groute   +1.1      0          +6.5      51       —     10,288.3   —
+routing-overflow: full reroute           rsm_top     7_groute   -10.5     —          +1.5      92       —     —          —
+routing-overflow: top density 0.45       rsm_top     7_groute   +0.8      0          +4.7      123      —     10,414.1   —
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 
 The placement rows are as the committed placement reports give them, before
