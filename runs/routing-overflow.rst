@@ -80,6 +80,9 @@ Routing aim 0.85                    map_engine  1        0.0      +10.0
 Routing aim 0.9, top 0.8            rsm_top     38       -42.3    +8.7     fewer edges, a setup miss of 42 ps
 Routing aim 0.9 and top placement   rsm_top     123      +0.8     +4.7     the spread cells' longer wires crowd
 density 0.45 (from 0.60)                                                   the south spine at y = 120 um
+Partition ports at least 0.432 um   map_engine  12       0.0      +10.2    the top's first route has 18 edges;
+apart (nine M4 tracks), so that                                            the repair after it and its
+they spread over the edge           rsm_top     136      +3.8     +8.0     incremental reroute leave 136
 =================================== =========== ======== ======== ======== ======================================
 
 The partition's run with the routing aim 0.9 and the full reroute was taken
@@ -89,13 +92,18 @@ lockup latches), hold +12.0 ps, cell area 13,063.9 um2 against 12,999.7.
 3 Outcome
 =========
 
-The top's edges follow the floorplan, not a setting: the crossings over the
-west SRAM column have M6 alone, and the placer's aim only moves them along
-the channel. Removing them takes a floorplan change at one of the two
-levels, for instance the partition's ports spread over the full height of
-its spine-facing edge, so that the crossings spread over the column, or
-wider gaps between the column's SRAMs for M2 and M4 crossings. Either
-changes the signed-off layout of both levels and needs both whole sign-off
-runs again; it is left open. The partition's edges go nearly to zero with a
-routing aim of 0.9, which also changes its signed-off layout and is left
-open with the rest.
+The top's edges come from its floorplan and from the repair after global
+route, not from a setting that the tries reached. The crossings over the
+west SRAM column have M6 alone, and the placer's aim only moves the edges
+along the channel. In every top run the first route ends with far fewer
+edges (14 in the reference, 18 to 94 in the tries) than the route after the
+repair on global-route wires: in the reference that repair inserts 1,145
+buffers on long wires and resizes 7,977 cells, and the incremental route
+then starts from 3,192 tracks over and ends at 62. Spreading the
+partition's ports over its edge alone did not remove them. The next tries
+are wider gaps between the column's SRAMs for M2 and M4 crossings, and
+repair at placement that leaves less to the repair after global route.
+Each changes the signed-off layout of both levels and needs both whole
+sign-off runs again, so the item is left open. The partition's edges go
+nearly to zero with a routing aim of 0.9, which also changes its
+signed-off layout and is left open with the rest.
