@@ -83,6 +83,13 @@ density 0.45 (from 0.60)                                                   the s
 Partition ports at least 0.432 um   map_engine  12       0.0      +10.2    the top's first route has 18 edges;
 apart (nine M4 tracks), so that                                            the repair after it and its
 they spread over the edge           rsm_top     136      +3.8     +8.0     incremental reroute leave 136
+SRAM pitch in both columns of       rsm_top     42       -200.3   +10.9    20 edges at the first route; only 2
+the top's spine raised from                                                horizontal edges are left, 40 vertical
+86.40 to 101.52 um (gaps of 17.5                                           ones stay in the west channel. The
+um, the spine's 16.2 um gap                                                lowest SRAMs sit 30 um further south,
+rounded up to the macro grid)                                              and the memory-test write data to
+                                                                           them miss by up to 200 ps (-54.3 ps
+                                                                           already after the clock tree)
 =================================== =========== ======== ======== ======== ======================================
 
 The partition's run with the routing aim 0.9 and the full reroute was taken
@@ -100,9 +107,12 @@ edges (14 in the reference, 18 to 94 in the tries) than the route after the
 repair on global-route wires: in the reference that repair inserts 1,145
 buffers on long wires and resizes 7,977 cells, and the incremental route
 then starts from 3,192 tracks over and ends at 62. Spreading the
-partition's ports over its edge alone did not remove them. The next tries
-are wider gaps between the column's SRAMs for M2 and M4 crossings, and
-repair at placement that leaves less to the repair after global route.
+partition's ports over its edge alone did not remove them. Wider gaps
+between the column's SRAMs remove the horizontal edges, as the count of
+M6 tracks over the column foretold, but leave the vertical ones and cost the
+memory-test write paths 200 ps. The next tries are those gaps with the
+memory-test write data registered nearer the columns, and repair at
+placement that leaves less to the repair after global route.
 Each changes the signed-off layout of both levels and needs both whole
 sign-off runs again, so the item is left open. The partition's edges go
 nearly to zero with a routing aim of 0.9, which also changes its
