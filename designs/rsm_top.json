@@ -83,7 +83,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=mbist",
+      "+test=mbist +directory_faults",
       "+test=regs",
       "+test=refill",
       "+test=resets",

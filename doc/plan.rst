@@ -694,7 +694,9 @@ Run                 Stimulus and checks                                         
                     read is closed after 2,000 hits and opened again with the next
                     generation after its decision. ``dec_ready`` is held at 1 and no
                     evaluate is sent.
-``latency``         Conflict-free single hits and closes, as in section 10.3
+``latency``         Conflict-free single hits and closes, as in section 10.3, with a
+                    new bin in each of the 16 banks written in cycle 7, and one more
+                    hit to a bin of a full set at 255, which stays a candidate
 ``row_forwarding``  Hits to one row at distances of 1, 2, 3 and 4 cycles, with the     DR-01
                     counts read back through decisions
 ``reopen``          A read decided with two beats parked and a close queued behind     DR-02
@@ -709,8 +711,9 @@ Run                 Stimulus and checks                                         
 ``reset``           ``rst_n`` in mid-traffic, and a beat offered at edge 260, which is DR-10
                     accepted
 ``commands``        Opens of an open slot, beats and commands for a closed slot or
-                    another generation, no-operation commands and counter saturation
-                    at 255
+                    another generation, no-operation commands, counter saturation
+                    at 255, and a ``chain_len`` change after a close, which the
+                    decision does not take
 ``memory_test``     ``mbist_start``, ``mbist_done`` and a clear fail map,
                     ``clear_done`` after the run, then a read with exact counts
 =================== ================================================================== ======
@@ -727,8 +730,11 @@ Run                 Stimulus and checks                                         
 ``workload``        Index loaded over the refill port, 128 reads on 32 channels in all
                     four groups with buckets of several rows, so that the index is
                     read every cycle, and ``dec_ready`` low one cycle in ten
-``mbist``           Runs started from AXI and from the TAP, both result copies, and
-                    memories at zero afterwards
+``mbist``           Four runs started from AXI and from the TAP, both result copies
+                    with run numbers 1 to 4, and memories at zero afterwards. With
+                    ``+directory_faults`` both directory models corrupt the last read
+                    of the fourth run, which must set fail map bits 0 and 1 and the
+                    fail flag.
 ``regs``            Every register, refused and unlisted writes, strobes other than
                     4'b1111, IDCODE, BYPASS and unlisted instructions
 ``refill``          A full index image, beats while not armed, arming during a         DR-07
@@ -771,7 +777,7 @@ Figure                  Run               Meaning                               
 ======================= ================= ======================================================= ===============
 ``hits_per_cycle``      partition         valid hit words accepted per cycle over 20,000 cycles   0.75 x lanes
                         ``workload``      after 2,000, ``hit_valid`` held at 1                    or more
-``lanes``               partition         ``LANES`` of the design, 8
+``lanes``               partition         ``LANES`` of the design, 5
                         ``workload``
 ``hit_to_write_cycles`` partition         cycles from acceptance to the counter write without     9 or fewer
                         ``latency``       contention, found as below

@@ -636,14 +636,21 @@ class engine_bench;
   // A slot gets eight bins at count 2 and settles. A close then takes effect
   // two edges after its acceptance and gives E. A hit to a new bin is no
   // candidate, so its in-flight count falls at its counter write in cycle W
-  // and a close accepted right behind it takes effect at W + 1.
+  // and a close accepted right behind it takes effect at W + 1. A hit to a
+  // bin of the set is a candidate and falls when the tracker has handled it.
+  localparam int WRITE_CYCLE = 7;
+
+  function int latency_bin(int slot, int word);
+    return 128 * slot + 16 * word + (word * 3 + slot) % BANKS;
+  endfunction
+
   task prepare_latency_slot(int slot);
     int bin_list[$];
     int inbins[$];
     int lanes[$];
     longint accepted;
     for (int word = 0; word < 8; word++) begin
-      bin_list.push_back(128 * slot + 16 * word + (word * 3 + slot) % BANKS);
+      bin_list.push_back(latency_bin(slot, word));
       inbins.push_back(word);
     end
     offer(open_beat(slot));
@@ -652,11 +659,25 @@ class engine_bench;
     idle(60);
   endtask
 
+  // Time from a hit's acceptance to the fall of its in-flight count, found
+  // from the decision of a close accepted right behind it
+  task timed_close(int slot, int bin, int lane, longint effect, output longint retired);
+    longint close_at;
+    longint hit_at;
+    offer(single_hit(slot, 40, bin, 3, lane));
+    offer_wait(close_beat(slot), close_at);
+    hit_at = accept_history[accept_history.size() - 2];
+    if (close_at != hit_at + 1) begin
+      fail($sformatf("latency: close accepted %0d edges after the hit, not 1", close_at - hit_at));
+    end
+    wait_closed(slot);
+    retired = decision_cycle[slot] - hit_at - 1 - effect;
+  endtask
+
   task test_latency();
     longint effect;
     longint worst;
     longint close_at;
-    longint hit_at;
     int     slot;
 
     configure(6, 2);
@@ -678,7 +699,8 @@ class engine_bench;
     end
     $display("latency: E = %0d, decision %0d edges after a settled close", effect, effect + 2);
 
-    // A new bin in every lane and a spread of banks, a close right behind
+    // A new bin in every lane and every bank, a close right behind. Each new
+    // bin lies below the set's eighth bin, but its lower count keeps it out.
     worst = 0;
     for (int trial = 0; trial < 16; trial++) begin
       int lane;
@@ -686,21 +708,73 @@ class engine_bench;
       longint written;
       slot = (4 + trial) % SLOTS;
       lane = trial % 8;
-      bin  = 128 * ((slot + 5) % 16) + 16 * (trial % 8) + (trial * 5 + 1) % BANKS;
+      bin  = 128 * slot + 16 * (trial % 4) + trial;
       prepare_latency_slot(slot);
-      offer(single_hit(slot, 40, bin, 3, lane));
-      offer_wait(close_beat(slot), close_at);
-      hit_at = accept_history[accept_history.size() - 2];
-      if (close_at != hit_at + 1) begin
-        fail($sformatf("latency: close accepted %0d edges after the hit, not 1", close_at - hit_at));
+      timed_close(slot, bin, lane, effect, written);
+      if (written != WRITE_CYCLE) begin
+        fail($sformatf("latency: hit to bin %0d of slot %0d written in cycle %0d, not %0d",
+                       bin, slot, written, WRITE_CYCLE));
       end
-      wait_closed(slot);
-      written = decision_cycle[slot] - hit_at - 1 - effect;
       if (written > worst) begin
         worst = written;
       end
     end
     $display("FIGURE hit_to_write_cycles %0d", worst);
+
+    saturated_candidates(effect);
+  endtask
+
+  // A bin of a full set at 255 stays in the set, so one more hit to it is
+  // still a candidate and retires as late as a hit to an unsaturated bin of
+  // the set. Slot s saturates bin 0 of its set, which lies in bank s.
+  task saturated_candidates(longint effect);
+    longint candidate;
+    longint retired;
+
+    // Unsaturated bin of the set
+    prepare_latency_slot(0);
+    timed_close(0, latency_bin(0, 0), 0, effect, candidate);
+    $display("latency: a candidate retires in cycle %0d", candidate);
+
+    // Eight bins at count 2, then bin 0 to 255
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int bin_list[$];
+      int inbins[$];
+      int lanes[$];
+      for (int word = 0; word < 8; word++) begin
+        bin_list.push_back(latency_bin(slot, word));
+        inbins.push_back(word);
+      end
+      offer(open_beat(slot));
+      offer(hit_beat(slot, 10, bin_list, inbins, lanes));
+      offer(hit_beat(slot, 11, bin_list, inbins, lanes));
+    end
+    for (int count = 2; count < 255; count += 8) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int bin_list[$];
+        int inbins[$];
+        int lanes[$];
+        for (int word = 0; word < 8 && count + word < 255; word++) begin
+          bin_list.push_back(latency_bin(slot, 0));
+          inbins.push_back(word);
+        end
+        offer(hit_beat(slot, 12 + count / 8, bin_list, inbins, lanes));
+      end
+      if (offers.size() > 32) begin
+        wait_offers();
+      end
+    end
+    wait_offers();
+    idle(300);
+
+    // One more hit to each saturated bin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      timed_close(slot, latency_bin(slot, 0), slot % 8, effect, retired);
+      if (retired != candidate) begin
+        fail($sformatf("latency: hit to saturated bin %0d of slot %0d retired in cycle %0d, a candidate in %0d",
+                       latency_bin(slot, 0), slot, retired, candidate));
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -1611,6 +1685,7 @@ class engine_bench;
 
     saturate_every_bank();
     queued_behind_command();
+    chain_len_after_close();
 
     random_traffic(3000);
     close_all();
@@ -1642,6 +1717,41 @@ class engine_bench;
       offer(close_beat(slot));
     end
     drain();
+  endtask
+
+  // Two reads with a chain of 3 under chain_len 4 close unmapped. Eight edges
+  // before the second one's decision is due, long after its close took
+  // effect, chain_len falls to 3. That applies only to later commands, so the
+  // decision stays unmapped.
+  task chain_len_after_close();
+    longint close_at;
+    longint took;
+    int     ready_percent;
+
+    ready_percent     = dec_ready_percent;
+    dec_ready_percent = 100;
+    took              = 0;
+    for (int read = 0; read < 2; read++) begin
+      int slot;
+      slot = 11 + read;
+      offer(open_beat(slot));
+      offer(single_hit(slot, 1, 1500 + read, 2));
+      offer(evaluate_beat(slot));
+      for (int index = 0; index < 3; index++) begin
+        offer(single_hit(slot, 5 + index, 1500 + read, 2, index));
+      end
+      offer_wait(close_beat(slot), close_at);
+      if (read == 1) begin
+        while (cycle < close_at + took - 8) begin
+          step();
+        end
+        port.cfg_chain_len = 5'd3;
+      end
+      wait_closed(slot);
+      took = decision_cycle[slot] - close_at;
+      configure(4, 2);
+    end
+    dec_ready_percent = ready_percent;
   endtask
 
   // A command waits behind another slot's command while beats of six reads

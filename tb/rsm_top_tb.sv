@@ -45,6 +45,9 @@ module rsm_top_tb;
   localparam bit [3:0]  IR_MBIST_STATUS  = 4'b1001;
   localparam bit [3:0]  IR_BYPASS        = 4'b1111;
 
+  // Ten cycles past the opening of the directory models' fault window
+  localparam longint    DIRECTORY_FAULT_FROM = 140010;
+
   localparam int        STATUS_INDEX_VALID = 0;
   localparam int        STATUS_ARMED       = 1;
   localparam int        STATUS_MBIST_BUSY  = 2;
@@ -1150,6 +1153,32 @@ module rsm_top_tb;
     reg_expect(REG_MBIST_STATUS, 32'h22, 32'hF7);
     model.memory_test_passed();
     wait_status(STATUS_CLEAR_DONE, 1, 50, "histogram clearing after the second memory test");
+
+    // Third and fourth runs from AXI, numbered alike on both sides. With
+    // +directory_faults both directory models corrupt the last read of the
+    // fourth run, which must still reach the fail map. Writes are untouched,
+    // so the memories end at zero all the same.
+    for (int run_number = 3; run_number <= 4; run_number++) begin
+      bit        faulty;
+      bit [81:0] fail_map;
+      faulty   = run_number == 4 && $test$plusargs("directory_faults");
+      fail_map = faulty ? 82'b11 : 82'b0;
+      if (faulty) begin
+        if (cycle >= DIRECTORY_FAULT_FROM) fail($sformatf("fourth memory test starts in cycle %0d, after the directory fault window opens", cycle));
+        while (cycle < DIRECTORY_FAULT_FROM) @(posedge clk);
+      end
+      reg_write(REG_MBIST_CTRL, 1);
+      reg_expect(REG_MBIST_STATUS, {24'd0, 4'(run_number), 4'h1}, 32'hF7);
+      mbist_wait_done(60000, done_cycle);
+      reg_expect(REG_MBIST_STATUS, {24'd0, 4'(run_number), 1'b0, faulty, 2'b10}, 32'hF7);
+      reg_expect(REG_MBIST_FAIL0, 32'(fail_map));
+      reg_expect(REG_MBIST_FAIL1, 0);
+      reg_expect(REG_MBIST_FAIL2, 0, 32'h3FFFF);
+      tap_mbist_status(status);
+      if (status != {fail_map, faulty, 1'b1, 4'(run_number)}) fail($sformatf("TAP MBIST_STATUS after run %0d reads %022h", run_number, status));
+      model.memory_test_passed();
+      wait_status(STATUS_CLEAR_DONE, 1, 50, $sformatf("histogram clearing after run %0d", run_number));
+    end
 
     // A passing run leaves zero memories, so the directory gives no hits
     configure(16, 40, 6, 2, 0);
@@ -2630,7 +2659,7 @@ module rsm_top_tb;
     report.test_name = test_name;
     case (test_name)
       "workload": limit_ns = 60000;
-      "mbist":    limit_ns = 80000;
+      "mbist":    limit_ns = 160000;
       "dr05":     limit_ns = 100000;
       "dr15":     limit_ns = 60000;
       "crafted":  limit_ns = 60000;
