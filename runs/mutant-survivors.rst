@@ -83,3 +83,7 @@ equivalent: the sign-off's own proof left each undecided, and no other
 proof was run. The ``mbist`` run of the gate-level check on the flat routed
 netlist (``make check-mbist-gate``) uses its own bench without
 ``+directory_faults`` and passed again, in 40,966 cycles.
+
+``.ci/run`` on a clean clone of commit b826824, with an empty home folder,
+ran from 22:51 to 23:45 with the new benches and ended with ``17 passed,
+0 failed``.
