@@ -21,6 +21,9 @@ synth_cmd   = $(SYNTH_EXE) tools/synth.tcl > $(1) 2>&1
 # Repair and wiring check of the routed design, in laypnr's own commands
 export ROUTE_HOOK := tools/route_repair.tcl
 
+# Settings of every layout session, in laypnr's own commands
+export REPAIR_HOOK := tools/repair_settings.tcl
+
 # $(call router_cmd,SCRIPT,LOG)
 router_cmd  = $(ROUTER_EXE) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
