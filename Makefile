@@ -74,7 +74,7 @@ BLOCK_LIBS_FAST_rsm_top    = $(BLOCK_VIEWS)/map_engine_fast.lib
 BLOCK_GDS_rsm_top = $(BUILD)/map_engine/final.gds
 
 COMMON_TCL    = $(sort $(wildcard $(FLOW_DIR)/common/*.tcl))
-level_tcl     = $(COMMON_TCL) $(FLOW_DIR)/$(1)/config.tcl
+level_tcl     = $(COMMON_TCL) $(FLOW_DIR)/$(1)/config.tcl $(REPAIR_HOOK)
 
 # -----------------------------------------------------------------------------
 # Stage runner

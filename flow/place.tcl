@@ -19,7 +19,7 @@ global_placement -skip_io -density $place_density
 constrain_pins
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -routability_target_rc_metric $place_rc_target
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -57,14 +57,21 @@ proc scan_loads {net} {
   return $loads
 }
 
-# Loads of a net behind any buffers that repair put on it.
-proc scan_buffered_loads {net} {
+# Loads of a net behind any buffers and inverters that repair put on it.
+# Timing-driven placement may put an inverter pair on a port's net; a load
+# that the net reaches inverted would shift the chain's data inverted, so it
+# stops the stitch.
+proc scan_buffered_loads {net {inverted 0}} {
   set loads {}
   foreach iterm [scan_loads $net] {
-    set inst [$iterm getInst]
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
     set output [$inst findITerm Y]
-    if {[regexp {^(BUF|HB|CKBUF)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend loads {*}[scan_buffered_loads [$output getNet]]
+    if {[regexp {^(BUF|HB|CKBUF|INV)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set flip [regexp {^INV} $master]
+      lappend loads {*}[scan_buffered_loads [$output getNet] [expr {$inverted ^ $flip}]]
+    } elseif {$inverted} {
+      error "scan stitch: [$inst getName] reads net [$net getName] through an odd number of inverters"
     } else {
       lappend loads $iterm
     }

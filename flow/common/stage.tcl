@@ -69,6 +69,7 @@ proc open_netlist {} {
   read_sdc $::env(SDC_FILE)
   set_layout_rc
   set_dont_use $::env(LAYOUT_DONT_USE)
+  source $::env(REPAIR_HOOK)
 }
 
 proc open_stage {previous {corners {}}} {
@@ -81,6 +82,7 @@ proc open_stage {previous {corners {}}} {
   read_sdc $::env(SDC_FILE)
   set_layout_rc
   set_dont_use $::env(LAYOUT_DONT_USE)
+  source $::env(REPAIR_HOOK)
 }
 
 # DEF goes beside every checkpoint, because sign-off and the picture read DEF.

@@ -77,6 +77,10 @@ set tap_distance       25
 # -----------------------------------------------------------------------------
 
 set place_density      0.70
+# The placer spreads cells until the estimated routing demand is within 90%
+# of capacity, not 100%: at 100% global route left 16 edges over capacity,
+# spread over the core (run record: routing overflow).
+set place_rc_target    0.90
 
 # Ports that meet logic get this buffer at placement.
 set port_buffer        BUFx4_ASAP7_75t_R

@@ -49,6 +49,11 @@ set poslist_per_column 4
 set macro_halo         1.08
 set least_row_piece    14.04
 set spine_gap          [expr {$least_row_piece + 2 * $macro_halo}]
+# The two channels between the position-list columns and the directories
+# are this much wider than the other gaps. They hold most of the spine's
+# logic and every memory pin, and at the plain gap global route left 40 to 60
+# edges over capacity there (run record: routing overflow).
+set channel_extra      8.64
 
 # Process and thermal monitor, in the middle of the spine's south half.
 set monitor_size       40.0
@@ -65,9 +70,11 @@ set clock_layers       M4-M7
 set pin_layer_h        M4
 set pin_layer_v        M5
 
-# Event stream and refill enter at the spine's north end, all other ports
-# leave at its south end.
-set north_ports        {ev_* refill_*}
+# Event stream and refill enter at the spine's north end, and so do the scan
+# chains 8 to 39, which run through the north partitions and end in a top
+# flop beside their scan_out port. All other ports leave at the spine's south
+# end. Patterns go by Tcl's string match.
+set north_ports        {ev_* refill_* {scan_*\[[89]\]} {scan_*\[[12][0-9]\]} {scan_*\[3[0-9]\]}}
 
 # The spine lies between the west partitions' east edges and the east
 # partitions' west edges.
@@ -127,6 +134,9 @@ set bump_window        20.0
 # -----------------------------------------------------------------------------
 
 set place_density      0.60
+# Share of the routing capacity that the placer aims for where it spreads
+# cells for routing (1.0 is the placer's default).
+set place_rc_target    1.0
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

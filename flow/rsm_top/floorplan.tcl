@@ -20,9 +20,10 @@ set poslist_pitch  [snap_up [expr {[macro_height $poslist_macro] + $macro_halo}]
 set dir_width      [macro_width  $directory_macro]
 set dir_height     [macro_height $directory_macro]
 
-# Spine from west to east: gap, position lists, gap, two directories back to
-# back with a halo between them, gap, position lists, gap.
-set spine_width    [snap_up [expr {4 * $spine_gap + 2 * $poslist_width + 2 * $dir_width + $macro_halo}] [expr {2 * $site_width}]]
+# Spine from west to east: gap, position lists, wider channel, two
+# directories back to back with a halo between them, wider channel, position
+# lists, gap.
+set spine_width    [snap_up [expr {4 * $spine_gap + 2 * $channel_extra + 2 * $poslist_width + 2 * $dir_width + $macro_halo}] [expr {2 * $site_width}]]
 set core_width     [expr {2 * $part_width + $spine_width}]
 set core_height    [snap_up [expr {2 * $part_height + $partition_channel}] $row_height]
 
