@@ -488,9 +488,16 @@ FIFO and lanes form a strip along the spine edge.
 
 The eight position-list macros stand in two columns of four along the spine's
 west and east sides, with their pins facing the middle. The two directory
-macros stand back to back in the north half of the middle. Event and refill
+macros stand back to back in the north half of the middle. The two channels
+between the columns and the directories are 24.84 um wide, 8.64 um more than
+the spine's outer gaps: they hold most of the spine's logic and every memory
+pin, and at the plain gap the global route ended with 40 to 62 gcell edges
+over capacity there (run record ``routing-overflow``). Event and refill
 ports enter at the spine's north end, so the quantizer, hasher and lookup are
-placed from north to south. Dispatch sits at mid-height between the four
+placed from north to south. The scan ports of chains 8 to 39, which run
+through the north partitions, also lie at the north end, so that each
+chain's last top flip-flop stands beside its ``scan_out`` port and near the
+partition that feeds it. Dispatch sits at mid-height between the four
 partition ports, with the launch and capture registers of each partition port
 in the placement strip beside the column that faces that partition.
 
@@ -672,6 +679,10 @@ Partition core, 62.9%       193.54       196.56       38,041
 Partition die               195.70       198.72       38,889
 Top die                     568.84       412.56       234,681
 =========================== ============ ============ =============
+
+The wider spine channels (section 8.2) make the top die 586.12 x 412.56 um,
+241,810 um2, from the floorplan stage of the build of commit 4d49800. The
+partition's outline is unchanged.
 
 10 Verification plan
 ====================

@@ -45,8 +45,11 @@ section 7.1).
 2 Placement order
 =================
 
-Chain ports lie on one edge of each level (east for the partition, south for
-the top). The flops are cut across that edge into strips of equal count, one
+The ports of a level's own chains lie on one edge (east for the partition,
+south for the top's chains 0 to 7). At the top, the ports of chains 8 to 39,
+which run through the north partitions, lie on the north edge and those of
+chains 40 to 71 on the south edge, each near the partitions that the chain
+runs through. The flops are cut across that edge into strips of equal count, one
 strip a chain, and the strips go to the chains in the order of their ports
 along the edge. Each strip is walked in an even number of lanes about 3 um
 wide, out from the port edge and back, so a chain starts and ends near its
@@ -58,6 +61,12 @@ edge.
 Clock roots are found by tracing each flop's clock pin back through buffers,
 inverters and clock gates. The partition has one root, its ``clk`` port. The
 top has two, the outputs of the core and AXI root multiplexers.
+
+A ``scan_in`` port of the top that reaches a partition's ``scan_in`` pin
+starts a chain through that partition. The stitch finds that pin behind the
+buffers and inverter pairs that timing-driven placement may put on the
+port's net, and stops with an error if the pin is reached through an odd
+number of inverters.
 
 3 Lockup latches
 ================

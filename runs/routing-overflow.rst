@@ -6,15 +6,18 @@
 Run record: routing overflow
 ===============================
 
-The flow's global route of the build of commit 9bcb1af (and of 51e2cf0,
-whose flow is the same) ends with gcell edges over the adjusted capacity at
+Sections 1 to 3 hold the state before commit 4d49800: the flow's global
+route of the build of commit 9bcb1af (and of 51e2cf0, whose flow is the same)
+ended with gcell edges over the adjusted capacity at
 both levels: 16 tracks on 15 edges in the partition and 62 tracks on 61
-edges in the top. The router reports that every one of them still has free
-tracks, so that no edge is short of tracks, and detailed routing ends with
+edges in the top. The router reported that every one of them still had free
+tracks, so that no edge was short of tracks, and detailed routing ended with
 no violation at either level. The flow counts these edges as overflow, and
-by that count the target of no overflow at global route is not met. This
-record gives where the edges are, the flow changes tried against them and
-what each gave. None of the changes is in the flow.
+by that count the target of no overflow at global route was not met. Those
+sections give where the edges were, the flow changes tried against them and
+what each gave; none of those changes is in the flow. Section 4 gives the
+causes found later, the changes of commit 4d49800 and its result: no edge
+over capacity at the top and one edge of one track in the partition.
 
 1 Where the edges are
 =====================
@@ -117,3 +120,104 @@ Each changes the signed-off layout of both levels and needs both whole
 sign-off runs again, so the item is left open. The partition's edges go
 nearly to zero with a routing aim of 0.9, which also changes its
 signed-off layout and is left open with the rest.
+
+4 Causes and fix
+================
+
+Three causes were read from the stage logs, the path reports and the
+congestion reports of the global-route stage.
+
+* The repair after global route buffered 840 nets (1,145 buffers), 789 of
+  them nets into or over the partitions and memories that it sharpens against
+  crosstalk from switching neighbours (message RSZ-9972 in the stage log).
+  No limit of the specification or of sign-off asks for these buffers. Placed
+  at the blocks' edges, they put the wires back into the spine's west
+  channel, where the incremental route began at 3,192 tracks over capacity
+  and ended at 62.
+* Without those buffers, the half-cycle paths from the north partitions'
+  ``scan_out`` lockup latches (open on the falling edge) to the top's
+  chain-end flip-flops at the spine's south end missed setup by up to 35 ps
+  at global route: the chain-end flip-flop stands beside its ``scan_out``
+  port (design review DR-08), and those ports lay at the south end, up to
+  400 um from the partition.
+* The remaining edges lay in the two channels between the position-list
+  columns and the directories, at the columns' pin edges and the
+  directories' pin edges: 16.2 um wide, they hold most of the spine's logic
+  and the pins of every top memory.
+
+Each row below is a run of the flow from the floorplan or the placement,
+with the changes of the rows above it unless the row says otherwise, in a
+build folder of its own. Figures are those of the global-route stage report
+(setup at the slow corner, hold at the fast one, in ps).
+
+=========================================== =========== ======== ======== ========
+Change                                      Level       Overflow Setup    Hold
+=========================================== =========== ======== ======== ========
+No crosstalk buffers in the repair after    map_engine  13       —        —
+global route                                rsm_top     17       -35.4    +6.7
+Scan ports of chains 8 to 39 at the         rsm_top     40       +8.7     +5.0
+spine's north end
+Placer's routing aim 0.9 at both levels     map_engine  1        0.0      +10.0
+                                            rsm_top     49       +1.4     +9.6
+Top's aim 1.0 again, the two inner          rsm_top     3        +13.8    +6.1
+channels 4.32 um wider
+The two inner channels 8.64 um wider        rsm_top     1        +2.2     +5.5
+No crosstalk buffers in any layout          map_engine  1        0.0      +10.2
+session, channels 4.32 um wider             rsm_top     2        +3.4     +5.3
+The same, channels 8.64 um wider            rsm_top     0        -0.4     +5.2
+(commit 4d49800)
+=========================================== =========== ======== ======== ========
+
+With the crosstalk buffers off in every session, the top's placement
+stopped in the scan stitch: timing-driven placement had put an inverter pair
+on the net of ``scan_in[11]``, and the stitch, which looked through buffers
+only, found an inverter in place of the partition's ``scan_in`` pin. The
+stitch now follows buffers and inverters to the pin and stops if it reaches
+it through an odd number of inverters.
+
+Commit 4d49800 holds the last row: every layout session sources a settings
+file that turns the crosstalk buffering off, the scan ports of chains 8 to
+39 lie at the spine's north end, the two inner spine channels are 24.84 um
+wide (the top die 586.12 x 412.56 um, from 568.84), and the partition's
+placer aims at 90% of the routing capacity. The top's placer keeps its
+default aim, which gave 49 edges where 1.0 gave 40.
+
+The partition's last edge
+-------------------------
+
+One edge of one track over the adjusted capacity is left in the partition,
+with free tracks; it moves between runs (at x = 113.4, y = 186.4 um in the
+build of commit 4d49800; at 83.2, 65.6 and at 96.3, 99.8 um in the runs
+above). The router's first route already ends with it: the router's rounds stop once
+no edge is short of tracks. Each try below ran with the routing aim 0.9 and
+without crosstalk buffers in the repair after global route, at least, and
+none was kept.
+
+=============================================================== ========
+Change                                                          Overflow
+=============================================================== ========
+``-congestion_iterations 100`` on the first route               1
+Placement density 0.65 (from 0.70)                              5
+Placement density 0.60                                          1
+Routing aim 0.85                                                1
+A second incremental route after the repair                     1
+Placement padding of one site on each side of every cell        1
+Placement padding of two sites                                  1
+Half-density strips 3 um wide along every macro's pin edge,     5
+during global placement only
+The two seed logs 16.2 um apart (from 1.08)                     21
+=============================================================== ========
+
+The partition's grid has M5 straps every 1.08 um, each joined to the rails
+by via stacks, which the drop limit of 0.4% set (run record
+``partition-ir-drop``): that record's sparser grids left more overflow at
+the time, and its drop was near the limit. The grid was not changed here.
+The partition's target of no overflow is therefore not met by one track.
+
+Crosstalk
+---------
+
+Sign-off has no crosstalk analysis, and after this change no layout session
+buffers nets against it. Setup and hold are signed off on extracted wires;
+the delay that switching neighbours add or remove is not analysed at either
+level, and no margin is set aside for it.

@@ -56,6 +56,12 @@ routing-overflow: routing aim 0.9        map_engine  7_groute   0.0       0     
 routing-overflow: routing aim 0.9        rsm_top     7_groute   +1.1      0          +6.5      51       —     10,288.3   —
 routing-overflow: full reroute           rsm_top     7_groute   -10.5     —          +1.5      92       —     —          —
 routing-overflow: top density 0.45       rsm_top     7_groute   +0.8      0          +4.7      123      —     10,414.1   —
+routing-overflow: no crosstalk buffers   rsm_top     7_groute   -35.4     -1,116.8   +6.7      17       —     10,171.1   84.7
+routing-overflow: north chain ports      rsm_top     7_groute   +8.7      0          +5.0      40       —     —          —
+routing-overflow: channels +4.32 um      rsm_top     7_groute   +13.8     0          +6.1      3        —     —          83.5
+routing-overflow: channels +8.64 um      rsm_top     7_groute   +2.2      0          +5.5      1        —     —          82.2
+routing-overflow: final, 4d49800         map_engine  10_gds     0.0 (+11) 0          +12.4     1        0     13,017.1   66.2
+routing-overflow: final, 4d49800         rsm_top     10_gds     +0.6      0          +7.7      0        0     10,270.0   82.2
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 
 The placement rows are as the committed placement reports give them, before
