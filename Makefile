@@ -70,6 +70,7 @@ BLOCK_LEFS_rsm_top      = $(BLOCK_VIEWS)/map_engine.lef
 BLOCK_LIBS_SLOW_rsm_top    = $(BLOCK_VIEWS)/map_engine_slow.lib
 BLOCK_LIBS_TYPICAL_rsm_top = $(BLOCK_VIEWS)/map_engine_typical.lib
 BLOCK_LIBS_FAST_rsm_top    = $(BLOCK_VIEWS)/map_engine_fast.lib
+BLOCK_INSERTION_rsm_top    = $(BLOCK_VIEWS)/map_engine_slow.insertion
 
 BLOCK_GDS_rsm_top = $(BUILD)/map_engine/final.gds
 
@@ -146,7 +147,7 @@ $(1)_picture_command  = $$(call layout_env,$(1)) STAGE=5_place PICTURE=$(BUILD)/
                         $$(call viewer_cmd,$(FLOW_DIR)/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
 
 $(1)_cts_inputs       = $(BUILD)/$(1)/5_place.odb $(call sdc_inputs,$(1)) $$(call level_tcl,$(1)) \
-                        $(FLOW_DIR)/cts.tcl $(BLOCK_LIBS_FAST_$(1))
+                        $(FLOW_DIR)/cts.tcl $(BLOCK_LIBS_FAST_$(1)) $(BLOCK_INSERTION_$(1))
 $(1)_cts_command      = $$(call layout_env,$(1)) \
                         $$(call router_cmd,$(FLOW_DIR)/cts.tcl,$(BUILD)/$(1)/logs/6_cts.log)
 

@@ -32,6 +32,31 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
+# Partition clock pins
+# -----------------------------------------------------------------------------
+
+# Each partition's clock pin is brought to the top registers' mean arrival
+# less the partition's own mean insertion, which its views state, so that
+# the registers of both levels meet on average.
+if {[info exists partition_master]} {
+  set handle [open [file rootname $::env(BLOCK_LIBS_SLOW)].insertion r]
+  lassign [gets $handle] clock_name insertion
+  close $handle
+
+  estimate_parasitics -placement
+  set target [expr {[mean_clock_arrival clk slow] - $insertion - $partition_clock_lead}]
+  set handle [open $reports/6_cts_partition_clocks.rpt w]
+  puts $handle [format "%-12s %-10s %10s %10s %10s %6s %6s  %s" \
+    instance corner before_ps after_ps target_ps padded moved_pct buffer]
+  foreach {inst_name rows columns orientation} $partitions {
+    balance_partition_clock $inst_name clk clk $target slow $partition_leaf_cells \
+      $partition_pad_cells $partition_clock_tolerance $handle
+  }
+  close $handle
+  global_connect
+}
+
+# -----------------------------------------------------------------------------
 # Balance between clocks
 # -----------------------------------------------------------------------------
 

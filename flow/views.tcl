@@ -21,3 +21,8 @@ if {$corner eq "slow"} {
 }
 
 write_timing_model -library_name $::env(LEVEL)_$corner $views/$::env(LEVEL)_$corner.lib
+
+# Mean insertion of the registers, which the top balances its own against
+set handle [open $views/$::env(LEVEL)_$corner.insertion w]
+puts $handle [format "clk %.2f" [mean_clock_arrival clk]]
+close $handle

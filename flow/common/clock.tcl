@@ -234,3 +234,115 @@ proc balance_clock {port clock reference corner cell tolerance report} {
     $clock $reference $corner $before $arrival $target $added]
   close $handle
 }
+
+# -----------------------------------------------------------------------------
+# Partition clock pins
+# -----------------------------------------------------------------------------
+
+# Midway between the early and the late arrival of the clock's rising edge,
+# as the port budgets take it.
+proc clock_pin_arrival {pin_name clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin_name]}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at $pin_name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The drive strength, of those named, that brings the pin nearest the
+# target, given to the buffer that drives it.
+proc tune_clock_buffer {inst cells pin_name clock target corner} {
+  set best_master [$inst getMaster]
+  set best_error  Inf
+  foreach name $cells {
+    set master [[ord::get_db] findMaster $name]
+    $inst swapMaster $master
+    estimate_parasitics -placement
+    set error [expr {abs([clock_pin_arrival $pin_name $clock $corner] - $target)}]
+    if {$error < $best_error} {
+      set best_master $master
+      set best_error  $error
+    }
+  }
+  $inst swapMaster $best_master
+  estimate_parasitics -placement
+  return [clock_pin_arrival $pin_name $clock $corner]
+}
+
+# Brings the clock pin of a partition to the target arrival at the given
+# corner. The tree builder drives each pin from a buffer beside it, at the
+# end of a long wire from the branch above. A late pin gets that buffer
+# moved up the wire, where it splits the wire in two, and a stronger drive;
+# an early pin gets buffers ahead of it. The drive strength and place that
+# come nearest the target are kept.
+proc balance_partition_clock {inst_name pin clock target corner leaf_cells pad_cells tolerance handle} {
+  set inst     [[block] findInst $inst_name]
+  set iterm    [$inst findITerm $pin]
+  set pin_name $inst_name/$pin
+  set scale    [[block] getDbUnitsPerMicron]
+
+  lassign [centre_of [$iterm getBBox]] pin_x pin_y
+  set box [$inst getBBox]
+  set gap [expr {round(2.0 * $scale)}]
+  set west [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x}]
+  set x [expr {$west ? [$box xMin] - $gap : [$box xMax] + $gap}]
+  set location [list [microns $x] [microns $pin_y]]
+
+  estimate_parasitics -placement
+  set before  [clock_pin_arrival $pin_name $clock $corner]
+  set arrival $before
+  set leaf    [[net_driver [$iterm getNet]] getInst]
+  set moved   0.0
+
+  # Late pin
+  if {$arrival - $target > $tolerance} {
+    set loads 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    set parent [net_driver [[signal_iterm $leaf 0] getNet]]
+    if {$loads != 1 || $parent eq "NULL"} {
+      error "balance_partition_clock: $pin_name is not driven by a buffer of its own"
+    }
+    lassign [centre_of [[$parent getInst] getBBox]] from_x from_y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set best [list [expr {abs($arrival - $target)}] 0.0 [$leaf getMaster]]
+    foreach share {0.1 0.2 0.3 0.4 0.5 0.6} {
+      $leaf setLocation [expr {round($leaf_x + $share * ($from_x - $leaf_x))}] \
+        [expr {round($leaf_y + $share * ($from_y - $leaf_y))}]
+      foreach name $leaf_cells {
+        $leaf swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -placement
+        set trial [clock_pin_arrival $pin_name $clock $corner]
+        if {abs($trial - $target) < [lindex $best 0]} {
+          set best [list [expr {abs($trial - $target)}] $share [$leaf getMaster]]
+        }
+      }
+    }
+    lassign $best error moved master
+    $leaf swapMaster $master
+    $leaf setLocation [expr {round($leaf_x + $moved * ($from_x - $leaf_x))}] \
+      [expr {round($leaf_y + $moved * ($from_y - $leaf_y))}]
+    estimate_parasitics -placement
+    set arrival [clock_pin_arrival $pin_name $clock $corner]
+    puts "balance_partition_clock: $pin_name driven by [$master getName], [format %.0f [expr {100 * $moved}]]% up the wire, at [format %.1f $arrival] ps"
+  }
+
+  # Early pin
+  set added 0
+  while {$target - $arrival > $tolerance} {
+    if {$added >= 20} {
+      error "balance_partition_clock: $pin_name still [expr {$target - $arrival}] ps early after $added buffers"
+    }
+    insert_buffer -buffer_cell [lindex $pad_cells 0] -load_pins [list $pin_name] -location $location \
+      -buffer_name ${inst_name}_clock_pad -net_name ${inst_name}_clock_pad
+    incr added
+    set leaf    [[net_driver [$iterm getNet]] getInst]
+    set arrival [tune_clock_buffer $leaf $pad_cells $pin_name $clock $target $corner]
+  }
+
+  puts $handle [format "%-12s %-10s %10.1f %10.1f %10.1f %6d %6.0f  %s" $inst_name $corner \
+    $before $arrival $target $added [expr {100 * $moved}] [[$leaf getMaster] getName]]
+}
