@@ -206,6 +206,15 @@ Placement padding of two sites                                  1
 Half-density strips 3 um wide along every macro's pin edge,     5
 during global placement only
 The two seed logs 16.2 um apart (from 1.08)                     21
+Row-end straps cut back to the rows that end beside them        7
+The same, with a full route in place of the incremental route   4
+after the repair
+Row-end straps cut back, lattice 3 nm west onto the M3 tracks   6
+The same, with a full route after the repair                    4
+Placer seed 2, flow of commit 9dd899a                           1
+Placer seed 3, flow of commit 9dd899a                           1
+Placer seed 2, straps cut back and on the M3 tracks             5
+Placer seed 3, straps cut back and on the M3 tracks             3
 =============================================================== ========
 
 The partition's grid has M5 straps every 1.08 um, each joined to the rails
@@ -213,6 +222,107 @@ by via stacks, which the drop limit of 0.4% set (run record
 ``partition-ir-drop``): that record's sparser grids left more overflow at
 the time, and its drop was near the limit. The grid was not changed here.
 The partition's target of no overflow is therefore not met by one track.
+
+Row-end straps
+--------------
+
+In the build of commit 9dd899a the edge lies between the gcells at x =
+113.43 to 114.00 um and 114.00 to 114.57 um, y = 186.39 to 186.96 um. It is
+horizontal and on M2, the only horizontal layer over capacity in the first
+route's layer table. The report gives it a capacity of 14 tracks, and the
+guides over it hold 7 wires on M4, 5 on M6 and 2 on M2. The place is the
+strip of rows above bank column 2, 1.6 um west of the column's outline and
+1.8 um above bank 11. Three M5 straps stand there within 0.62 um: the
+lattice's VSS strap at x = 113.70 um and the row-end straps at 113.98 um
+(VSS) and 114.26 um (VDD), which serve the rows that end a halo short of the
+column. The grid builder runs every row-end strap over the whole core
+height, so that in the strips above and below the bank columns and past the
+seed logs, where the rows run on, each rail gets a second and third stack
+beside the lattice's.
+
+The first change cut each row-end strap back to the rows that end beside it,
+a quarter row past their outer rails: 16 straps, 370.8 um of M5 and 2,157
+vias came off. The second moved the lattice 3 nm west (offset 0.297 um),
+which puts each stack's M3 pads on an M3 track, so that every strap blocks
+three M3 tracks where it blocked four. Both changes together are called
+the new grid below. The derated resources at global route were as follows.
+
+========================================= ========== ==========
+Grid                                      M3         M5
+========================================= ========== ==========
+As committed                              756,544    730,379
+Row-end straps cut back                   758,269    733,118
+Cut back and on the M3 tracks             793,177    716,905
+========================================= ========== ==========
+
+On a fixed placement the new grid takes 29 to 39% off the overflow that
+the router reports before its extra rounds, but the edges left when it
+stops go either way. Each grid below was built again on the clock-tree
+database of a run and routed without repair. The drop is that of
+``analyze_power_grid`` at the slow corner with the default switching
+activity and the sources on the M6 straps. It reads more than twice the
+sign-off figure and serves only for the comparison.
+
+============================== ======================= =========== ====== ======== ========
+Placement                      Grid                    First round Edges  VDD drop VSS drop
+============================== ======================= =========== ====== ======== ========
+Flow of commit 9dd899a         as committed            970         2      0.83%    0.85%
+                               cut back                992         0      0.83%    0.85%
+                               cut back, on M3 tracks  692         0      0.84%    0.85%
+Flow with the new grid         as committed            1,078       7      0.87%    0.67%
+                               cut back                980         20     0.87%    0.67%
+                               cut back, on M3 tracks  657         6      0.87%    0.67%
+Placer seed 3, committed flow  as committed            972         0      0.77%    0.72%
+                               cut back, on M3 tracks  604         3      0.80%    0.72%
+============================== ======================= =========== ====== ======== ========
+
+"First round" is the overflow in tracks that the router reports before its
+extra rounds, and "Edges" the edges left when it stops. The stacks that
+came off fed rails that run on to lattice stacks on both sides, so that no
+cell lies farther than 1.08 um of rail from a stack. The model's VSS drop
+does not move, and its VDD drop rises by 0.03 points at most, about 4% of
+its value. The limit of 0.4% is therefore expected to hold (0.309% on VDD
+and 0.369% on VSS in the last sign-off run of run record
+``partition-ir-drop``), but no sign-off run was made on these grids. These
+routes time the slow corner alone, and on the seed 3 placement the
+committed grid ended with no edge where the flow's first route, timed at
+both corners, left 2.
+
+In the flow, however, the new grid gets a placement of its own, and every
+run left more edges than the committed flow. The seed runs gave both global
+placements ``-random_seed`` 2 or 3 in place of the default 1. The figures
+below are those of the global-route stage report (setup at the slow corner,
+hold at the fast one, in ps), with the edges of the first route beside them.
+
+=============================================== =========== ======== ======== ========
+Run                                             First route Overflow Setup    Hold
+=============================================== =========== ======== ======== ========
+Flow of commit 9dd899a                          2           1        0.0      +10.2
+Row-end straps cut back                         2           7        0.0      +10.1
+The same, full route after the repair           2           4        0.0      +10.0
+Cut back, on the M3 tracks                      6           6        0.0      +10.1
+The same, full route after the repair           6           4        0.0      +9.9
+Placer seed 2, flow of commit 9dd899a           5           1        0.0      +10.1
+Placer seed 3, flow of commit 9dd899a           2           1        0.0      +10.2
+Placer seed 2, cut back, on the M3 tracks       6           5        0.0      +10.1
+Placer seed 3, cut back, on the M3 tracks       4           3        0.0      +10.0
+=============================================== =========== ======== ======== ========
+
+With the straps cut back the corner edge is gone, and the edges left lie
+elsewhere. Vertical edges stand in the gcell columns of lattice straps in
+channel B, 3 to 4 um east of column 2's pins (x = 135.1 to 136.8 um, y = 160
+to 172 um), and at the seed logs' pin edge near their gap (x = 91.8 to 96.9
+um, y = 94 to 101 um). On the placement of the new grid, horizontal edges
+also lie on M6 over bank 6 and in the gap below it (x = 45 to 54 um, y =
+98.6 to 102.6 um).
+
+The seed logs' pin edge recurs in five of the runs. Write-data nets that
+feed both logs (``wd_in[54]``, for one) cross the gap between them beside
+the pin edge, where the upper log's read data leave its lower end. The
+placer's own estimate hardly changed with the grid (its last round read 1.139 against 1.140 of its aim
+at the default seed, and 1.161 against 1.165 at seed 3), and the reason why
+the new grid's placements route worse was not found. Neither change was
+kept, and no run was taken to detailed routing.
 
 Crosstalk
 ---------
