@@ -48,9 +48,28 @@ if {[info exists partition_master]} {
   set handle [open $reports/6_cts_partition_clocks.rpt w]
   puts $handle [format "%-12s %-10s %10s %10s %10s %6s %6s  %s" \
     instance corner before_ps after_ps target_ps padded moved_pct buffer]
+  set instances {}
   foreach {inst_name rows columns orientation} $partitions {
+    lappend instances $inst_name
+  }
+  foreach inst_name $instances {
     balance_partition_clock $inst_name clk clk $target slow $partition_leaf_cells \
       $partition_pad_cells $partition_clock_tolerance $handle
+  }
+
+  # Pins that stay late move the rest of the tree later, and each pin is
+  # then set once more.
+  set late 0.0
+  foreach inst_name $instances {
+    set late [expr {$late + [clock_pin_arrival $inst_name/clk clk slow] - $target}]
+  }
+  if {$late / [llength $instances] > $partition_clock_tolerance} {
+    set target [delay_top_branches $instances clk clk slow $insertion $partition_clock_lead \
+      $partition_pad_cells $reports/6_cts_top_delay.rpt]
+    foreach inst_name $instances {
+      balance_partition_clock $inst_name clk clk $target slow $partition_leaf_cells \
+        $partition_pad_cells $partition_clock_tolerance $handle
+    }
   }
   close $handle
   global_connect
@@ -59,6 +78,16 @@ if {[info exists partition_master]} {
 # -----------------------------------------------------------------------------
 # Balance between clocks
 # -----------------------------------------------------------------------------
+
+# The tree builder delays the scan clock ahead of each root multiplexer to
+# meet the core tree, and overshoots on the AXI side, where the registers
+# came 16 to 20 ps after the core's at FF on the scan clock. Their hold on the AXI
+# ports in the scan modes, which the flow does not time, then rests on the
+# functional mode's buffers. The chain is cut back first, judged at FF,
+# because only hold binds at the scan clock's rate.
+foreach {clock branch} $trimmed_branches {
+  trim_clock_branch $clock $branch fast $trim_lead $trim_tolerance $reports/6_cts_trim_$clock.rpt
+}
 
 # The tree builder balances each clock on its own. Clocks that exchange data
 # synchronously are brought to the same mean arrival by delaying the earlier

@@ -330,7 +330,11 @@ proc balance_partition_clock {inst_name pin clock target corner leaf_cells pad_c
     puts "balance_partition_clock: $pin_name driven by [$master getName], [format %.0f [expr {100 * $moved}]]% up the wire, at [format %.1f $arrival] ps"
   }
 
-  # Early pin
+  # Early pin, first by a weaker leaf, then padded while a buffer brings it
+  # nearer
+  if {$target - $arrival > $tolerance} {
+    set arrival [tune_clock_buffer $leaf $leaf_cells $pin_name $clock $target $corner]
+  }
   set added 0
   while {$target - $arrival > $tolerance} {
     if {$added >= 20} {
@@ -338,11 +342,188 @@ proc balance_partition_clock {inst_name pin clock target corner leaf_cells pad_c
     }
     insert_buffer -buffer_cell [lindex $pad_cells 0] -load_pins [list $pin_name] -location $location \
       -buffer_name ${inst_name}_clock_pad -net_name ${inst_name}_clock_pad
+    set pad   [[net_driver [$iterm getNet]] getInst]
+    set trial [tune_clock_buffer $pad $pad_cells $pin_name $clock $target $corner]
+    if {abs($trial - $target) >= abs($arrival - $target)} {
+      remove_buffers [list [$pad getName]]
+      estimate_parasitics -placement
+      break
+    }
     incr added
-    set leaf    [[net_driver [$iterm getNet]] getInst]
-    set arrival [tune_clock_buffer $leaf $pad_cells $pin_name $clock $target $corner]
+    set leaf    $pad
+    set arrival $trial
   }
 
   puts $handle [format "%-12s %-10s %10.1f %10.1f %10.1f %6d %6.0f  %s" $inst_name $corner \
     $before $arrival $target $added [expr {100 * $moved}] [[$leaf getMaster] getName]]
+}
+
+# Mean arrival of a clock over the registers of a branch clock and over
+# all its other registers, macros left out
+proc branch_arrivals {clock branch corner} {
+  set branch_pins [dict create]
+  foreach pin [all_registers -clock $branch -edge_triggered -clock_pins] {
+    dict set branch_pins [get_full_name $pin] 1
+  }
+  set inside  {}
+  set outside {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set name    [get_full_name $pin]
+    set arrival [clock_pin_arrival $name $clock $corner]
+    if {[dict exists $branch_pins $name]} {
+      lappend inside $arrival
+    } else {
+      lappend outside $arrival
+    }
+  }
+  if {![llength $inside] || ![llength $outside]} {
+    error "branch_arrivals: no registers of $clock inside or outside $branch"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}] \
+               [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]]
+}
+
+# Takes buffers out of the chain that the tree builder put between a
+# clock's port buffer and the root multiplexer of another clock's branch,
+# while the branch's registers come more than the tolerance after the
+# clock's other registers, less the lead, at the given corner. A removal
+# that overshoots further than it gains is put back.
+proc trim_clock_branch {clock branch corner lead tolerance report} {
+  lassign [gate_input $branch] branch_net gate
+  set port_net [[[block] findBTerm $clock] getNet]
+
+  set chain {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net   [$iterm getNet]
+    set found {}
+    while {true} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+        break
+      }
+      set above [[signal_iterm [$driver getInst] 0] getNet]
+      if {$above eq $port_net} {
+        set chain $found
+        break
+      }
+      lappend found [$driver getInst]
+      set net $above
+    }
+    if {[llength $chain]} {
+      set input $iterm
+      break
+    }
+  }
+  if {![llength $chain]} {
+    error "trim_clock_branch: no buffer chain from $clock into the root of $branch"
+  }
+
+  estimate_parasitics -placement
+  lassign [branch_arrivals $clock $branch $corner] inside outside
+  set before  [expr {$inside - $outside + $lead}]
+  set late    $before
+  set removed 0
+  while {$late > $tolerance && [llength $chain]} {
+    set buffer [lindex $chain 0]
+    set chain  [lrange $chain 1 end]
+    set master [[$buffer getMaster] getName]
+    lassign [centre_of [$buffer getBBox]] x y
+    remove_buffers [list [$buffer getName]]
+    estimate_parasitics -placement
+    lassign [branch_arrivals $clock $branch $corner] inside outside
+    set trial [expr {$inside - $outside + $lead}]
+    if {abs($trial) > $late} {
+      set pin [[$input getInst] getName]/[[$input getMTerm] getName]
+      insert_buffer -buffer_cell $master -load_pins [list $pin] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name ${clock}_branch -net_name ${clock}_branch
+      estimate_parasitics -placement
+      lassign [branch_arrivals $clock $branch $corner] inside outside
+      set late [expr {$inside - $outside + $lead}]
+      break
+    }
+    incr removed
+    set late $trial
+  }
+
+  set handle [open $report w]
+  puts $handle [format "%-10s %-10s %-8s %10s %10s %8s %6s" clock branch corner late_ps after_ps left removed]
+  puts $handle [format "%-10s %-10s %-8s %10.1f %10.1f %8d %6d" $clock $branch $corner $before $late [llength $chain] $removed]
+  close $handle
+}
+
+# Delays the rest of the tree at the branch nets from which the partitions'
+# leaf buffers hang, by one buffer ahead of every other load there, so that
+# the top registers move later against the partitions. The buffers share one
+# drive strength, the one that brings the partitions' mean lateness nearest
+# zero. Returns the new target of the partition pins.
+proc delay_top_branches {instances pin clock corner insertion lead cells report} {
+  set branches [dict create]
+  set leaves   {}
+  foreach inst_name $instances {
+    set leaf [[net_driver [[[[block] findInst $inst_name] findITerm $pin] getNet]] getInst]
+    set leaf_input [signal_iterm $leaf 0]
+    lappend leaves [$leaf getName]
+    dict set branches [[$leaf_input getNet] getName] 1
+  }
+
+  set added {}
+  foreach net_name [dict keys $branches] {
+    set net  [[block] findNet $net_name]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $leaves} {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    lassign [centre_of [[[net_driver $net] getInst] getBBox]] x y
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pins \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name ${clock}_top_delay -net_name ${clock}_top_delay
+    set first [lindex $pins 0]
+    set split [string last / $first]
+    set iterm [[[block] findInst [string range $first 0 $split-1]] findITerm [string range $first $split+1 end]]
+    lappend added [[net_driver [$iterm getNet]] getInst]
+  }
+
+  set best_master {}
+  set best_error  Inf
+  foreach name $cells {
+    foreach buffer $added {
+      $buffer swapMaster [[ord::get_db] findMaster $name]
+    }
+    estimate_parasitics -placement
+    set target [expr {[mean_clock_arrival $clock $corner] - $insertion - $lead}]
+    set late 0.0
+    foreach inst_name $instances {
+      set late [expr {$late + [clock_pin_arrival $inst_name/$pin $clock $corner] - $target}]
+    }
+    set late [expr {$late / [llength $instances]}]
+    if {abs($late) < $best_error} {
+      set best_master $name
+      set best_error  [expr {abs($late)}]
+    }
+  }
+  foreach buffer $added {
+    $buffer swapMaster [[ord::get_db] findMaster $best_master]
+  }
+  estimate_parasitics -placement
+  set target [expr {[mean_clock_arrival $clock $corner] - $insertion - $lead}]
+
+  set handle [open $report w]
+  puts $handle [format "%-28s %6s  %-22s %10s %12s" branch_net added buffer target_ps mean_late_ps]
+  foreach net_name [dict keys $branches] buffer $added {
+    puts $handle [format "%-28s %6d  %-22s %10.1f %12.1f" $net_name 1 $best_master $target $best_error]
+  }
+  close $handle
+  return $target
 }

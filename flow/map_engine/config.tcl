@@ -110,6 +110,7 @@ set hold_margin        10
 
 # One clock only
 set balanced_clocks    {}
+set trimmed_branches   {}
 
 # -----------------------------------------------------------------------------
 # Routing

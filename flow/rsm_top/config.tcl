@@ -170,13 +170,22 @@ set balanced_clocks    {axi_clk axi_clk clk}
 set balance_buffer     BUFx4_ASAP7_75t_SL
 set balance_tolerance  10
 
+# Clock and branch whose delay chain is cut back. In the scan modes the AXI
+# inputs' hold wants the AXI registers early and the outputs' hold wants
+# them late. Against the placement estimate, routing moved them about 11 ps
+# later at FF, and a lead of 5 ps leaves them about 6 ps after the core
+# registers, where both kinds of port keep some margin.
+set trimmed_branches   {scan_clk axi_clk}
+set trim_lead          5
+set trim_tolerance     5
+
 # The tree builder left the partitions' registers 2 to 24 ps behind the
 # core registers at SS, and flat timing counts the port budgets from the
 # mean over both (run record: partition clock balance). Each partition's
 # clock pin is therefore set after the tree from its views' mean insertion.
 # Against the placement estimate here, flat timing of the routed build put
 # the partitions 9 ps later, hence the lead.
-set partition_leaf_cells  {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set partition_leaf_cells  {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set partition_pad_cells   {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set partition_clock_lead      9
 set partition_clock_tolerance 3
