@@ -304,6 +304,8 @@ ci:
 	@mkdir -p $(dir $(CI_STEPS)) && rm -f $(CI_STEPS)
 	@$(call ci_step,map_engine-function,$(call signoff_only,map_engine,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants))
 	@$(call ci_step,rsm_top-function,$(call signoff_only,rsm_top,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants))
+	@$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory check-mutants)
+	@$(call ci_step,mutant-proofs-fault,$(MAKE) --no-print-directory check-mutants-fault)
 	@$(call ci_step,place,$(MAKE) --no-print-directory place)
 	@$(call ci_step,map_engine-early,$(call signoff_early,map_engine))
 	@$(call ci_step,rsm_top-early,$(call signoff_early,rsm_top))
@@ -583,6 +585,30 @@ equiv-map_engine equiv-rsm_top: equiv-%:
 # copy has to pass first, so that the failure belongs to the gate.
 equiv-fault: equiv-map_engine
 	@$(call equiv_run,map_engine,$(BUILD)/map_engine/final.v,$(EQUIV_DIR)/fault,--swap-gate,--fault --baseline $(EQUIV_DIR)/map_engine)
+
+# -----------------------------------------------------------------------------
+# Surviving mutants
+# -----------------------------------------------------------------------------
+
+include tools/mutants.mk
+
+MUTANT_SURVIVORS = map_engine-6 map_engine-18 map_engine-30 rsm_top-2 rsm_top-15
+MUTANT_PROOFS    = map_engine-6 map_engine-18 map_engine-30 rsm_top-2
+MUTANT_DIR       = $(CHECK_DIR)/mutants
+
+$(addprefix equiv-mutant-,$(MUTANT_SURVIVORS)): THREADS = 2
+
+.PHONY: check-mutants check-mutants-fault $(addprefix equiv-mutant-,$(MUTANT_SURVIVORS))
+$(addprefix equiv-mutant-,$(MUTANT_SURVIVORS)): equiv-mutant-%:
+	@$(call mutant_equiv_run,$*)
+
+# Each survivor's mutated logic against the original in every reachable
+# state, by induction, and each proof again on a copy that it must refute.
+check-mutants:
+	@python3 tests/mutants/prove.py --out-dir $(MUTANT_DIR)/proofs $(MUTANT_PROOFS)
+
+check-mutants-fault:
+	@python3 tests/mutants/prove.py --out-dir $(MUTANT_DIR)/faults --fault $(MUTANT_PROOFS)
 
 # -----------------------------------------------------------------------------
 # Own checks on the routed netlists: flat timing, memory test
