@@ -100,25 +100,25 @@ otherwise starts only after the 256 cycles of the full clear.
 
 The table below lists each proof and its bad copy.
 
-====== ============== ============================= ==================================== ============================
-Mutant Proved on      Assertion                     Bad copy                             Bad copy's result
-====== ============== ============================= ==================================== ============================
-6      ``map_engine`` bit 28 of the mutant's FIFO   the mutant's bit 28 set when entry 0 refuted
-                      head equals the original's    takes entry 1
-                      while ``head_valid`` is 1
-                      out of reset
-18     ``read_ctx``   the mutant's ``present[5]``   the mutant's bit written as compared refuted
-                      equals the original's in      and inverted on the other edges
-                      ``S_ASSIGN`` at step 5
-30     ``map_engine`` in ``S_SETTLE`` and           a slot clear of 8 rows instead of 16 refuted
-                      ``S_CLEAR_WAIT`` the          in ``hist_bank``
-                      mutant's count leaves the
-                      state on the same edge
-2      ``top8_tracker`` the mutant's                entry 4 made valid at every accepted refuted
-                      ``next_valid[4]`` equals the  candidate
-                      original's whenever
-                      ``b_valid`` is 1
-====== ============== ============================= ==================================== ============================
+====== ================ ============================= ==================================== =================
+Mutant Proved on        Assertion                     Bad copy                             Bad copy's result
+====== ================ ============================= ==================================== =================
+6      ``map_engine``   bit 28 of the mutant's FIFO   the mutant's bit 28 set when entry 0 refuted
+                        head equals the original's    takes entry 1
+                        while ``head_valid`` is 1
+                        out of reset
+18     ``read_ctx``     the mutant's ``present[5]``   the mutant's bit written as compared refuted
+                        equals the original's in      and inverted on the other edges
+                        ``S_ASSIGN`` at step 5
+30     ``map_engine``   in ``S_SETTLE`` and           a slot clear of 8 rows instead of 16 refuted
+                        ``S_CLEAR_WAIT`` the          in ``hist_bank``
+                        mutant's count leaves the
+                        state on the same edge
+2      ``top8_tracker`` the mutant's                  entry 4 made valid at every accepted refuted
+                        ``next_valid[4]`` equals the  candidate
+                        original's whenever
+                        ``b_valid`` is 1
+====== ================ ============================= ==================================== =================
 
 ``make check-mutants`` passed and ``make check-mutants-fault`` refuted every
 bad copy, with these lines from their output. The bad copy of mutant 18
