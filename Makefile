@@ -220,31 +220,42 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # -----------------------------------------------------------------------------
-# Views of the partition
+# Views
 # -----------------------------------------------------------------------------
 
-# The views come from the routed and extracted partition. Each corner's
-# timing view comes from a session of its own, and from the flow constraints
-# without the input drivers, which the view writer would fold into every
-# arc. The copy reads its neighbours from the constraints folder.
-VIEW_SDC      = $(BLOCK_VIEWS)/views.sdc
-# $(call view_inputs,CORNER)
-view_inputs   = $(BUILD)/map_engine/final.odb $(BUILD)/map_engine/final_$(1).spef $(VIEW_SDC) \
-                $(call sdc_inputs,map_engine) $(call level_tcl,map_engine) $(FLOW_DIR)/views.tcl
-# $(call view_command,CORNER)
-view_command  = $(call layout_env,map_engine) SDC_FILE=$(VIEW_SDC) CORNER=$(1) \
-                $(call router_cmd,$(FLOW_DIR)/views.tcl,$(BUILD)/map_engine/logs/11_views_$(1).log)
+# The views come from the routed and extracted level, the partition's for the
+# top's own flow and both for the hand-off. Each corner's timing view comes
+# from a session of its own, and from the flow constraints without the input
+# drivers, which the view writer would fold into every arc. The copy reads
+# its neighbours from the constraints folder.
+# $(call view_sdc,LEVEL)
+view_sdc      = $(BUILD)/$(1)/views/views.sdc
+# $(call view_inputs,LEVEL,CORNER)
+view_inputs   = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_$(2).spef $(call view_sdc,$(1)) \
+                $(call sdc_inputs,$(1)) $(call level_tcl,$(1)) $(FLOW_DIR)/views.tcl \
+                $(BLOCK_LIBS_SLOW_$(1)) $(BLOCK_LIBS_TYPICAL_$(1)) $(BLOCK_LIBS_FAST_$(1))
+# $(call view_command,LEVEL,CORNER)
+view_command  = $(call layout_env,$(1)) SDC_FILE=$(call view_sdc,$(1)) CORNER=$(2) \
+                $(call router_cmd,$(FLOW_DIR)/views.tcl,$(BUILD)/$(1)/logs/11_views_$(2).log)
+# $(call view_constraints,LEVEL)
+view_constraints = mkdir -p $(BUILD)/$(1)/views && \
+                   sed -e '/set_driving_cell/d' -e '/drive\.sdc/d' \
+                     -e 's|\[file dirname \[info script\]\]|$(abspath $(dir $(call sdc_file,$(1))))|' \
+                     $(call sdc_file,$(1)) > $(call view_sdc,$(1)) && \
+                   ! grep -q 'set_driving_cell\|drive\.sdc' $(call view_sdc,$(1))
 
-.PHONY: map_engine-views
+.PHONY: map_engine-views rsm_top-views
 map_engine-views: map_engine-final
-	@mkdir -p $(BLOCK_VIEWS)
-	@sed -e '/set_driving_cell/d' -e '/drive\.sdc/d' \
-	  -e 's|\[file dirname \[info script\]\]|$(abspath $(dir $(call sdc_file,map_engine)))|' \
-	  $(call sdc_file,map_engine) > $(VIEW_SDC)
-	@! grep -q 'set_driving_cell\|drive\.sdc' $(VIEW_SDC)
-	$(call stage,map_engine,11_views_slow,$(BLOCK_VIEWS)/map_engine_slow.lib,$(call view_inputs,slow),$(call view_command,slow))
-	$(call stage,map_engine,11_views_typical,$(BLOCK_VIEWS)/map_engine_typical.lib,$(call view_inputs,typical),$(call view_command,typical))
-	$(call stage,map_engine,11_views_fast,$(BLOCK_VIEWS)/map_engine_fast.lib,$(call view_inputs,fast),$(call view_command,fast))
+	@$(call view_constraints,map_engine)
+	$(call stage,map_engine,11_views_slow,$(BLOCK_VIEWS)/map_engine_slow.lib,$(call view_inputs,map_engine,slow),$(call view_command,map_engine,slow))
+	$(call stage,map_engine,11_views_typical,$(BLOCK_VIEWS)/map_engine_typical.lib,$(call view_inputs,map_engine,typical),$(call view_command,map_engine,typical))
+	$(call stage,map_engine,11_views_fast,$(BLOCK_VIEWS)/map_engine_fast.lib,$(call view_inputs,map_engine,fast),$(call view_command,map_engine,fast))
+
+rsm_top-views: rsm_top-final
+	@$(call view_constraints,rsm_top)
+	$(call stage,rsm_top,11_views_slow,$(BUILD)/rsm_top/views/rsm_top_slow.lib,$(call view_inputs,rsm_top,slow),$(call view_command,rsm_top,slow))
+	$(call stage,rsm_top,11_views_typical,$(BUILD)/rsm_top/views/rsm_top_typical.lib,$(call view_inputs,rsm_top,typical),$(call view_command,rsm_top,typical))
+	$(call stage,rsm_top,11_views_fast,$(BUILD)/rsm_top/views/rsm_top_fast.lib,$(call view_inputs,rsm_top,fast),$(call view_command,rsm_top,fast))
 
 # -----------------------------------------------------------------------------
 # Groups
@@ -262,7 +273,7 @@ droute:    $(addsuffix -droute,$(LEVELS))
 route:     droute
 final:     $(addsuffix -final,$(LEVELS))
 gds:       $(addsuffix -gds,$(LEVELS))
-views:     map_engine-views
+views:     $(addsuffix -views,$(LEVELS))
 
 # Small pictures for the documents, from the last placed and routed runs.
 pictures:

@@ -30,6 +30,14 @@ Scan description   chain order, length, scan-in and scan-out ports     both leve
 MBIST result       gate-level MBIST simulation log of the routed top   ``rsm_top``
 ================== ================================================== ==========================
 
+The LEF and Liberty views are written under ``build/<level>/views/``. Each
+timing view comes from a session that loads its own corner alone, from the
+flow constraints without the input drivers, so that the fast view keeps the
+fast corner's delays (the first clock-to-output arc of ``rsm_top`` reads
+341.7 ps at FF against 573.2 ps at SS in the build of commit d8b3454). Each
+view has a file beside it, ``<level>_<corner>.insertion``, with the mean clock
+insertion of the level's own registers at that corner.
+
 2 Clocks
 ========
 
