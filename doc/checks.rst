@@ -377,8 +377,8 @@ Boundary         At least one timed path enters the partitions and one leaves th
 ================ ==========================================================================
 
 Three kinds of object are left out of these counts. A driver whose net
-reaches nothing has no wire to extract (37 in the current netlists, spare
-outputs of adders and repair cells). An input port that reaches no cell is
+reaches nothing has no wire to extract (261 in the build of commit
+d8b3454, spare outputs of adders and repair cells). An input port that reaches no cell is
 no endpoint (42 bits: ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``,
 ``axi_wdata[31:16]`` and ``ev_data[63:42]``). In ``func`` and ``mbist`` the
 constraints cut every path from the chain inputs, and the timer counts the
@@ -436,45 +436,43 @@ minutes without them.
 7.6 Results
 -----------
 
-The run below was made on the top's final layout of 04:40 and the
-partition's of 03:50 (UTC, 22 December 2026). Every session passed. The
-table gives the worst slack of the judged side and the worst path into and
-out of the partitions, in ps.
+The run below was made on the final layouts of the build of commit d8b3454
+(the partition's layout is that of commit 4d49800). Every session passed.
+The table gives the worst slack of the judged side and the worst path into
+and out of the partitions, in ps.
 
 ======= ========= ======== ========= ====================================== ========================================
 Corner  Mode      WNS      Worst in  Worst path into a partition            Worst path out of a partition
                            partition
 ======= ========= ======== ========= ====================================== ========================================
-slow    func      +0.7     +21.5     +82.0, ``part_dec_ready[0]`` to         +15.2, ``u_engine1`` lock-up latch of
-                                     ``u_engine0`` ``dec_data[18]``          chain 10 to the top's chain end
-slow    shift     0.0      0.0       0.0, ``scan_in[24]`` to the lock-up     +2,155.2, same latch
-                                     latch of ``u_engine1`` chain 0
-slow    capture   0.0      0.0       as ``shift``                            as ``shift``
-slow    mbist     +0.7     +21.5     as ``func``                             as ``func``
-fast    func      +8.1     +12.1     +87.0, hit dispatch entry to            +33.5, ``u_engine1`` ``u_mbist.fail[14]``
-                                     ``u_engine2`` unpack port register      to the top's ``part_fail_q[32]``
-fast    shift     +2.9     +12.1     +25.2, ``scan_in[58]`` to the lock-up   as ``func``
-                                     latch of ``u_engine3`` chain 2
-fast    capture   +2.9     +12.1     as ``shift``                            as ``func``
-fast    mbist     +8.1     +12.1     as ``func``                             as ``func``
+slow    func      +6.0     +11.0     +83.5, ``rst_n`` to the reset          +28.3, ``u_engine1`` lock-up latch of
+                                     synchronizer of ``u_engine1``          chain 3 to the top's chain end
+slow    shift     0.0      0.0       0.0, ``scan_in[12]`` to the lock-up    +2,168.3, same latch
+                                     latch of ``u_engine0`` chain 4
+slow    capture   0.0      0.0       as ``shift``                           as ``shift``
+slow    mbist     +6.0     +11.0     as ``func``                            as ``func``
+fast    func      +7.7     +12.4     +70.6, hit dispatch entry to           +43.1, ``u_engine2`` ``u_mbist.fail[10]``
+                                     ``u_engine1`` unpack port register     to the top's ``part_fail_q[46]``
+fast    shift     +7.7     +12.4     +32.7, ``scan_in[30]`` to the lock-up  as ``func``
+                                     latch of ``u_engine1`` chain 6
+fast    capture   +7.7     +12.4     as ``shift``                           as ``func``
+fast    mbist     +7.7     +12.4     as ``func``                            as ``func``
 ======= ========= ======== ========= ====================================== ========================================
 
-The worst setup path at the slow corner lies in the top's seed hasher
-(``s5_codes`` to ``s6_pick32_hash``), and the worst hold path at the fast
-corner in ``shift`` and ``capture`` runs from the AXI input ``axi_wstrb[2]``
-to its port register on ``scan_clk``. Inside the partitions the worst setup
-slack is +21.5 ps and the worst hold slack +12.1 ps, the same in all four
-instances, because their clock comes from one tree and their wires from one
-file. Every session found 37 drivers without load, 42 unused inputs and, in
-``func`` and ``mbist``, 72 cut pins.
+The worst setup path at the slow corner runs from the input port
+``refill_data[248]`` to its port register, and the worst hold path at the
+fast corner lies in the top's index loader (``target[9]`` to
+``target[10]``). Inside the partitions the worst setup slack is +11.0 ps and
+the worst hold slack +12.4 ps, the same in all four instances, because their
+clock comes from one tree and their wires from one file. Every session
+found 261 drivers without load, 42 unused inputs and, in ``func`` and
+``mbist``, 72 cut pins.
 
-The last run, on the final layouts of both levels in the build of commit
-9bcb1af, also passed every session: setup +3.8 ps at the slow corner in
-``func`` and ``mbist`` (0.0 ps in ``shift`` and ``capture``, the lock-up
-latches) and hold +7.0 ps at the fast corner in every mode, with +21.2 ps of
-setup and +12.1 ps of hold inside the partitions. Its worst setup path runs
-from ``u_engine2``'s reset synchronizer to a register of the top's hit
-dispatch.
+The run on the build of commit 4d49800 missed setup at the slow corner by
+13.8 ps in ``func`` and ``mbist``, on input ports to the top's port
+registers, because the partitions' registers came up to 24 ps after the
+top's and moved the mean from which the port budgets count (run record
+``partition-clock-balance``).
 
 7.7 Bad inputs
 --------------
@@ -609,22 +607,29 @@ view, and passes when each copy fails.
 9.3 Results
 -----------
 
-The run on the final layouts of commit 9bcb1af gave the figures below, in ps
+The run on the final layouts of commit d8b3454 gave the figures below, in ps
 (minimum, maximum and mean insertion, then skew). A negative imbalance means
 that the partition's registers are clocked before the top's own flip-flops.
+The top's tree stage sets each partition's clock pin from the mean
+insertion that the partition's views state (run record
+``partition-clock-balance``).
 
 ================================ ============================== ==============================
 Group                            SS                             FF
 ================================ ============================== ==============================
-Partition, 15,161 flip-flops     168.8, 194.9, 180.2; 26.1      113.5, 139.4, 124.2; 25.8
-Partition, 18 SRAMs              185.5, 206.9, 195.7; 21.4      120.9, 139.8, 130.7; 18.9
-Top, 13,981 flip-flops           405.5, 448.0, 423.2; 42.5      265.4, 295.7, 277.8; 30.4
-Top, 10 SRAMs                    427.7, 459.4, 443.2; 31.7      278.3, 298.0, 287.2; 19.7
-Top, ``axi_clk``, 160 flip-flops 421.9, 439.3, 430.6; 17.4      265.9, 276.7, 271.4; 10.8
-Imbalance with views             -6.5 to +4.9                   -5.5 to +9.3
-Flat, all ``clk`` sinks          389.7, 459.4, 418.0; 69.7      255.6, 304.1, 277.7; 48.6
-Flat imbalance                   -12.2 to -0.7                  -8.0 to +6.9
+Partition, 15,161 flip-flops     187.7, 218.5, 203.6; 30.8      126.1, 152.0, 138.0; 25.9
+Partition, 18 SRAMs              204.6, 234.2, 219.6; 29.6      132.9, 157.3, 144.0; 24.4
+Top, 13,981 flip-flops           409.3, 459.1, 432.4; 49.8      263.7, 298.4, 283.8; 34.7
+Top, 10 SRAMs                    430.9, 474.7, 450.7; 43.9      280.5, 302.3, 290.5; 21.7
+Top, ``axi_clk``, 160 flip-flops 444.7, 463.0, 453.6; 18.3      281.1, 292.2, 286.3; 11.1
+Imbalance with views             +1.5 to +11.4                  +5.1 to +10.7
+Flat, all ``clk`` sinks          399.6, 475.1, 433.9; 75.4      258.2, 314.8, 288.5; 56.5
+Flat imbalance                   -3.9 to +5.9                   +2.2 to +7.8
 ================================ ============================== ==============================
+
+The imbalance with views adds the view's minimum and maximum clock tree
+path, not the partition's mean, and so reads several ps later than the flat
+figure.
 
 The fault run failed as it should on both copies::
 

@@ -376,6 +376,15 @@ budget is counted against the next falling edge, because the tester strobes
 ``tdo`` late in the cycle. This leaves 10 ns inside, as for ``tms`` and
 ``tdi``.
 
+At the top, ``clk`` reaches each partition's clock pin at the top
+flip-flops' mean arrival less the partition's own mean insertion, which the
+partition's views state (203.9 ps at SS and 138.2 ps at FF), so that the
+registers of both levels meet on average and the port budgets read the same
+mean at the top's level and flat. ``axi_clk`` is delayed ahead of its root
+multiplexer until the AXI registers meet the core registers at SS, and the
+delay of ``scan_clk`` into that multiplexer is cut back until the AXI
+registers come within about 10 ps of the core registers at FF.
+
 6.2 Modes
 ---------
 

@@ -324,6 +324,20 @@ at the default seed, and 1.161 against 1.165 at seed 3), and the reason why
 the new grid's placements route worse was not found. Neither change was
 kept, and no run was taken to detailed routing.
 
+The top after the clock balance
+-------------------------------
+
+The build of commit d8b3454, whose netlist and placement are those of
+commit 4d49800 and whose clock tree stage sets the partitions' clock pins
+and cuts back the scan clock's AXI chain (run record
+``partition-clock-balance``), leaves 7 edges at the top one track over the
+adjusted capacity, all with free tracks: two in the spine's west inner
+channel (x = 247 to 249 um, y = 154 and 171 um) and five in a column
+at x = 338 um, y = 192 to 195 um. The first route ends with one, and the
+incremental route after the repair adds the rest. Detailed routing ends
+with no violation. The build of commit ff08b85, with the partition pins set
+but the chain not cut, had none. No further try was made at the top.
+
 Crosstalk
 ---------
 

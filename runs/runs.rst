@@ -18,7 +18,8 @@ that was not kept.
 A setup WNS of 0.0 at the partition is that of the scan-in lockup latches,
 which borrow time and report zero slack. The worst flip-flop path of those
 runs is given in brackets where it was kept. The record that explains each
-group of rows is named in the first column.
+group of rows is named in the first column (``clock-balance`` is the record
+``partition-clock-balance``).
 
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 Run                                      Level       Reached    WNS       TNS        Hold WNS  Overflow DRC   Cell area  Util %
@@ -62,6 +63,11 @@ routing-overflow: channels +4.32 um      rsm_top     7_groute   +13.8     0     
 routing-overflow: channels +8.64 um      rsm_top     7_groute   +2.2      0          +5.5      1        —     —          82.2
 routing-overflow: final, 4d49800         map_engine  10_gds     0.0 (+11) 0          +12.4     1        0     13,017.1   66.2
 routing-overflow: final, 4d49800         rsm_top     10_gds     +0.6      0          +7.7      0        0     10,270.0   82.2
+clock-balance: partition pins            rsm_top     10_gds     +0.3      0          +7.2      0        0     —          —
+clock-balance: ports on scan_clk         rsm_top     10_gds     +0.6      0          +5.5      1        0     —          —
+clock-balance: AXI ports on scan_clk     rsm_top     10_gds     +0.6      0          +7.5      2        0     —          —
+clock-balance: AXI chain cut at SS       rsm_top     10_gds     +0.1      0          +7.7      2        0     —          —
+clock-balance: final, d8b3454            rsm_top     10_gds     +0.5      0          +6.2      7        0     10,153.4   82.2
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 
 The placement rows are as the committed placement reports give them, before
