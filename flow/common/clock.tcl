@@ -520,9 +520,11 @@ proc delay_top_branches {instances pin clock corner insertion lead cells report}
   set target [expr {[mean_clock_arrival $clock $corner] - $insertion - $lead}]
 
   set handle [open $report w]
-  puts $handle [format "%-28s %6s  %-22s %10s %12s" branch_net added buffer target_ps mean_late_ps]
-  foreach net_name [dict keys $branches] buffer $added {
-    puts $handle [format "%-28s %6d  %-22s %10.1f %12.1f" $net_name 1 $best_master $target $best_error]
+  puts $handle [format "%-28s %-28s %-22s %10s %12s" branch_net delay_buffer master target_ps mean_late_ps]
+  foreach buffer $added {
+    set branch [[signal_iterm $buffer 0] getNet]
+    puts $handle [format "%-28s %-28s %-22s %10.1f %12.1f" [$branch getName] [$buffer getName] \
+      $best_master $target $best_error]
   }
   close $handle
   return $target

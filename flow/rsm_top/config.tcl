@@ -172,8 +172,8 @@ set balance_tolerance  10
 
 # Clock and branch whose delay chain is cut back. In the scan modes the AXI
 # inputs' hold wants the AXI registers early and the outputs' hold wants
-# them late. Against the placement estimate, routing moved them about 11 ps
-# later at FF, and a lead of 5 ps leaves them about 6 ps after the core
+# them late. Against the placement estimate, routing moved them 9 to 12 ps
+# later at FF, and a lead of 5 ps leaves them about 9 ps after the core
 # registers, where both kinds of port keep some margin.
 set trimmed_branches   {scan_clk axi_clk}
 set trim_lead          5
