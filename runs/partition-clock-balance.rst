@@ -152,3 +152,32 @@ timing, because ``u_engine1``'s pin comes no earlier, and their registers
 come 2 to 8 ps after the top's at FF, where the partition's insertion is a
 smaller share of the whole. Crosstalk on the moved clock wires is not
 analysed, as for every other net.
+
+5 Sign-off
+==========
+
+Both levels were run whole on the build of commit d8b3454, the partition
+with ``signoff run signoff/map_engine.toml -j 5`` and the top with
+``-j 8 --record``, side by side::
+
+    PASS  slack        84 of 84 items passed, 1113 s
+    PASS  ir           2 of 2 items passed, 1547 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS map_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition's figures equal those of commit 4d49800: setup +12.2 ps at SS
+in func (0.0 ps in shift and capture, the scan-in lockup latches), hold
++12.3 ps at FF, 0.32% of drop and 174.5 mW. The top's run passed every check
+but ``levels``, because the partition's run had been written to a folder of
+its own and the top looks for it under ``build/signoff/map_engine``::
+
+    PASS  slack        84 of 84 items passed, 1931 s
+    PASS  ir           2 of 2 items passed, 4038 s
+    PASS  routing      6 of 6 items passed, 4790 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail map_engine: no run of its own has judged this GDS; see 'signoff help levels'
+
+Its figures went to ``runs/signoff.csv``: setup +11.6 ps at SS in func and
+mbist, hold +7.6 ps at FF in every mode (+13.1 ps in func and mbist), 1.51%
+of drop on VDD and 1.36% on VSS, and 572.6 mW. With the partition's run
+placed there, ``--only levels`` passed, and the top was run whole again.
