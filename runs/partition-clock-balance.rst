@@ -178,6 +178,6 @@ its own and the top looks for it under ``build/signoff/map_engine``::
             fail map_engine: no run of its own has judged this GDS; see 'signoff help levels'
 
 Its figures went to ``runs/signoff.csv``: setup +11.6 ps at SS in func and
-mbist, hold +7.6 ps at FF in every mode (+13.1 ps in func and mbist), 1.51%
+mbist, hold +7.6 ps at FF in every mode, 1.51%
 of drop on VDD and 1.36% on VSS, and 572.6 mW. With the partition's run
 placed there, ``--only levels`` passed, and the top was run whole again.
