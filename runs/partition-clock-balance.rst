@@ -181,3 +181,13 @@ Its figures went to ``runs/signoff.csv``: setup +11.6 ps at SS in func and
 mbist, hold +7.6 ps at FF in every mode, 1.51%
 of drop on VDD and 1.36% on VSS, and 572.6 mW. With the partition's run
 placed there, ``--only levels`` passed, and the top was run whole again.
+
+The second whole run of the top, on the same build, gave::
+
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rsm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``.ci/run`` on a clean clone of commit e293f03, with an empty home folder,
+four threads and four sign-off cores, ended with ``19 passed, 0 failed``.
