@@ -7,12 +7,6 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
 
 open_stage 4_scan
 
-# Room beside the cells that a level names for their pins (config.tcl)
-if {[info exists padded_cells]} {
-  set_placement_padding -left $cell_padding -right $cell_padding \
-    -masters [get_lib_cells [lmap cell $padded_cells {string cat * $cell _*}]]
-}
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # -----------------------------------------------------------------------------

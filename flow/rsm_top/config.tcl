@@ -137,13 +137,6 @@ set place_density      0.60
 # Share of the routing capacity that the placer aims for where it spreads
 # cells for routing (1.0 is the placer's default).
 set place_rc_target    1.0
-# Cells with the most pins for their width get one site of room on each
-# side. The edges over capacity at global route sat in clusters of
-# five-input gates and six- to eight-input AND-OR cells beside the SRAM
-# columns, whose pins crowd the M2 and M3 tracks above them (run record:
-# routing overflow).
-set padded_cells       {AND5x1 OR5x1 AO222x2 AO332x1 AO332x2}
-set cell_padding       1
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

@@ -116,15 +116,8 @@ add_pdn_connect -grid partition -layers {M7 M8}
 # Spine SRAMs
 # -----------------------------------------------------------------------------
 
-# Above and below each SRAM the halo is a row less, as in the partitions, so
-# that the core's M5 straps reach the rail that runs along the macro's
-# outline. At the full halo that rail's via stacks would fall inside it and
-# be left out, and the rail would be fed only from beyond the macro's ends:
-# a clock buffer on such a rail below a directory SRAM read 2.7% of drop on
-# VSS (run record: top cell padding).
-set grid_halo_y [expr {$macro_halo - $row_height}]
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE \
-  -halo [list $macro_halo $grid_halo_y $macro_halo $grid_halo_y]
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe  -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 0.540
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
