@@ -336,7 +336,92 @@ channel (x = 247 to 249 um, y = 154 and 171 um) and five in a column
 at x = 338 um, y = 192 to 195 um. The first route ends with one, and the
 incremental route after the repair adds the rest. Detailed routing ends
 with no violation. The build of commit ff08b85, with the partition pins set
-but the chain not cut, had none. No further try was made at the top.
+but the chain not cut, had none. The section below gives the tries made
+after it.
+
+Pin-dense clusters
+------------------
+
+The tries below started from the databases of the build of commit d8b3454
+and ran the flow of commit a2100d0 with one change each, in build folders
+of their own: the rows marked "route" from the clock-tree database (the
+global-route stage alone), the rows marked "place" from the scan database
+(placement, clock tree and global route). "First" is the count of edges
+over the adjusted capacity after the first route and "Edges" after the
+stage; setup at the slow corner and hold at the fast one are those of the
+stage report, in ps.
+
+The nets over the top's first-route edge (x = 249.1 um, y = 153.9 um, on
+M3 beside the west SRAM column) run over a cluster of 13 five-input AND and
+OR gates and six AND-OR cells of six to eight inputs within 2 um of the
+edge. The partition's edge after the repair in the route try with
+row-end straps cut (x = 82.1 um, y = 74.7 um) lies in a field of about 60
+AND-OR cells of five to seven inputs (AO32, AO33 and AO331).
+
+=============================================== ====== ========== ===== ===== ====== ======
+Change                                          From   Level      First Edges Setup  Hold
+=============================================== ====== ========== ===== ===== ====== ======
+None                                            route  rsm_top    1     7     -0.9   +5.1
+100 rounds on the route after the repair        route  rsm_top    1     7     —      —
+\                                                      map_engine 2     1     —      —
+The nets over each edge left after the repair   route  rsm_top    1     1     —      —
+rerouted, up to four rounds                            map_engine 2     1     —      —
+The same, with the nets of every cell within    route  rsm_top    1     1     —      —
+3 um of an edge, widening each round                   map_engine 2     1     —      —
+The same, those rounds without timing weights   route  rsm_top    1     1     -0.9   +5.1
+\                                                      map_engine 2     1     0.0    +10.2
+A full route after the repair                   route  rsm_top    1     7     -20.3  +2.8
+\                                                      map_engine 2     6     0.0    +9.2
+Cells moved off a blockage 0.6 um round each    route  rsm_top    1     1     -2.2   +5.3
+edge, widening each round                              map_engine 2     1     0.0    +10.3
+The same, blockage 1.2 um                       route  rsm_top    1     11    -2.2   +5.3
+Row-end straps cut back after the clock tree    route  map_engine 0     1     —      —
+The same, nets rerouted as above                route  map_engine 0     1     0.0    +10.2
+The same, full route after the repair           route  map_engine 0     5     0.0    +8.8
+The same, cells moved off a 0.6 um blockage     route  map_engine 0     4     0.0    +10.2
+One site of padding each side of AND5x1,        place  rsm_top    0     0     -0.6   +5.1
+OR5x1, AO222x2, AO332x1 and AO332x2, nets              map_engine 10    4     0.0    +10.1
+rerouted as above
+The same, padding of AND5x1 and OR5x1 alone     place  rsm_top    2     2     -0.7   +1.4
+\                                                      map_engine 6     4     0.0    +10.3
+Padding of the five masters, row-end straps     place  map_engine 5     1     0.0    +10.0
+cut back after the clock tree, nets rerouted
+Padding of AO33x2, AO331x1 and AO332x1          place  map_engine 73    70    0.0    +10.1
+Padding of those and the five masters above     place  map_engine 10    9     0.0    +10.1
+Padding of AO33x2, AO331x1 and AO332x1, straps  place  map_engine 53    36    0.0    +10.0
+cut back, nets rerouted
+=============================================== ====== ========== ===== ===== ====== ======
+
+Rerouting the nets over the edges that the repair's route leaves takes
+the top from 7 edges to the first route's one, which no reroute, blockage
+or full route removed. Padding the five masters at the top's placement
+gave a first route and a stage with no edge; padding two of them gave 2,
+so the result rests on the placement that the padding gives as much as on
+the room itself. At the partition, which is placed at a density of 0.70
+where the top is at 0.60, padding made more edges in every form, most with
+the AND-OR masters of its own cluster (12,350 AO32x1 and 2,666 AO332x1
+cells among 76,476).
+
+Commit e55f45d took the padding of the five masters into the top's
+placement stage alone (``padded_cells`` in the top's configuration); the
+reroute rounds were not put in the flow, since with the padding the top had
+no edge for them to act on. The partition's flow was unchanged and its
+layout equal to that of commit 4d49800 byte for byte, so its one edge
+stayed. The build of commit e55f45d had no edge over capacity at the top,
+either after the first route or after the repair, and 0 router violations;
+its results are in run record ``top-cell-padding``.
+
+Its sign-off failed the drop limit on VSS at a rail along an SRAM's edge,
+and commit d14dc40 gave the top's SRAM grid a halo one row less above and
+below (same record). That grid changed the placement: its build left 2
+edges after the first route and 1 after the repair (x = 252.5 um, y = 260.5
+um, in the west inner channel), with free tracks and 0 router violations.
+Four rounds of rerouting the nets over that edge, on the same clock-tree
+database, left it as it was, so the top's target of no overflow is again
+missed by one track. Neither build passed sign-off, and commit 573bee8
+takes the flow back to that of the build of commit d8b3454, so the top's 7
+edges and the partition's one stand as before (run record
+``top-cell-padding``, section 5).
 
 Crosstalk
 ---------

@@ -19,7 +19,8 @@ A setup WNS of 0.0 at the partition is that of the scan-in lockup latches,
 which borrow time and report zero slack. The worst flip-flop path of those
 runs is given in brackets where it was kept. The record that explains each
 group of rows is named in the first column (``clock-balance`` is the record
-``partition-clock-balance``).
+``partition-clock-balance`` and ``cell-padding`` the record
+``top-cell-padding``).
 
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 Run                                      Level       Reached    WNS       TNS        Hold WNS  Overflow DRC   Cell area  Util %
@@ -68,6 +69,14 @@ clock-balance: ports on scan_clk         rsm_top     10_gds     +0.6      0     
 clock-balance: AXI ports on scan_clk     rsm_top     10_gds     +0.6      0          +7.5      2        0     —          —
 clock-balance: AXI chain cut at SS       rsm_top     10_gds     +0.1      0          +7.7      2        0     —          —
 clock-balance: final, d8b3454            rsm_top     10_gds     +0.5      0          +6.2      7        0     10,153.4   82.2
+routing-overflow: reroute over edges     rsm_top     7_groute   -0.9      —          +5.1      1        —     —          —
+routing-overflow: full route after fix   rsm_top     7_groute   -20.3     —          +2.8      7        —     —          —
+routing-overflow: padding, five masters  rsm_top     7_groute   -0.6      —          +5.1      0        —     10,210.6   —
+routing-overflow: padding, AND5 and OR5  rsm_top     7_groute   -0.7      —          +1.4      2        —     10,426.1   —
+routing-overflow: straps cut after tree  map_engine  7_groute   —         —          —         1        —     —          —
+cell-padding: final, e55f45d             rsm_top     10_gds     +1.3      0          +8.5      0        0     10,232.8   82.2
+cell-padding: SRAM rail feed, d14dc40    rsm_top     10_gds     +0.6      0          +10.8     1        0     10,354.2   82.3
+cell-padding: setup margin 5 ps          rsm_top     10_gds     +1.5      0          +11.0     1        0     10,354.2   82.3
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 
 The placement rows are as the committed placement reports give them, before
