@@ -129,7 +129,8 @@ $(1)_floorplan_inputs = $(BUILD)/$(1)/1_synth.v $(call sdc_inputs,$(1)) $$(call 
 $(1)_floorplan_command = $$(call layout_env,$(1)) \
                         $$(call router_cmd,$(FLOW_DIR)/$(1)/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
 
-$(1)_pdn_inputs       = $(BUILD)/$(1)/2_floorplan.odb $$(call level_tcl,$(1)) $(FLOW_DIR)/$(1)/pdn.tcl
+$(1)_pdn_inputs       = $(BUILD)/$(1)/2_floorplan.odb $$(call level_tcl,$(1)) $(FLOW_DIR)/$(1)/pdn.tcl \
+                        $(wildcard $(FLOW_DIR)/$(1)/grid.tcl)
 $(1)_pdn_command      = $$(call layout_env,$(1)) \
                         $$(call router_cmd,$(FLOW_DIR)/$(1)/pdn.tcl,$(BUILD)/$(1)/logs/3_pdn.log)
 
@@ -138,7 +139,7 @@ $(1)_scan_command     = $$(call layout_env,$(1)) \
                         $$(call router_cmd,$(FLOW_DIR)/scan_swap.tcl,$(BUILD)/$(1)/logs/4_scan.log)
 
 $(1)_place_inputs     = $(BUILD)/$(1)/4_scan.odb $(call sdc_inputs,$(1)) $$(call level_tcl,$(1)) \
-                        $(FLOW_DIR)/place.tcl
+                        $(FLOW_DIR)/place.tcl $(wildcard $(FLOW_DIR)/$(1)/grid.tcl)
 $(1)_place_command    = $$(call layout_env,$(1)) \
                         $$(call router_cmd,$(FLOW_DIR)/place.tcl,$(BUILD)/$(1)/logs/5_place.log)
 

@@ -7,6 +7,12 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
 
 open_stage 4_scan
 
+# Room beside the cells that a level names for their pins (config.tcl)
+if {[info exists padded_cells]} {
+  set_placement_padding -left $cell_padding -right $cell_padding \
+    -masters [get_lib_cells [lmap cell $padded_cells {string cat * $cell _*}]]
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # -----------------------------------------------------------------------------
@@ -190,6 +196,23 @@ foreach port [dict keys $tie_ports] {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Grid once the cells are placed
+# -----------------------------------------------------------------------------
+
+# Where a level gives a halo for it (config.tcl), the grid is built again
+# around the placed cells with that halo above and below its SRAMs.
+if {[info exists placed_grid_halo_y]} {
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  pdngen -ripup
+  pdngen -reset
+  set sram_grid_halo_y $placed_grid_halo_y
+  source $::env(FLOW_DIR)/$::env(LEVEL)/grid.tcl
+  pdngen
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
 
 # -----------------------------------------------------------------------------
 # Reports

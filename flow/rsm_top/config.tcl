@@ -137,6 +137,22 @@ set place_density      0.60
 # Share of the routing capacity that the placer aims for where it spreads
 # cells for routing (1.0 is the placer's default).
 set place_rc_target    1.0
+# Cells with the most pins for their width get one site of room on each
+# side. The edges over capacity at global route sat in clusters of
+# five-input gates and six- to eight-input AND-OR cells beside the SRAM
+# columns, whose pins crowd the M2 and M3 tracks above them (run record:
+# routing overflow).
+set padded_cells       {AND5x1 OR5x1 AO222x2 AO332x1 AO332x2}
+set cell_padding       1
+# Once the cells are placed, the grid is built again with a halo one row
+# less above and below each spine SRAM, so that the core's M5 straps reach
+# the rail along the macro's upper and lower outline. At the full halo that
+# rail's via stacks fall inside it and are left out, and the rail is fed
+# only from beyond the macro's ends: a clock buffer on such a rail below a
+# directory SRAM read 2.7% of drop on VSS. Built so ahead of placement, the
+# grid moved the placement, which then left an edge over capacity at global
+# route and missed setup by 35 ps there (run record: top cell padding).
+set placed_grid_halo_y [expr {$macro_halo - $row_height}]
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
