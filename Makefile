@@ -753,3 +753,11 @@ check-mbist-gate-fault: $(XCHECK_CELLS)
 # -----------------------------------------------------------------------------
 
 include tools/clocks.mk
+
+# -----------------------------------------------------------------------------
+# Crosstalk estimate
+# -----------------------------------------------------------------------------
+
+# An estimate of the delay that switching neighbours add or remove on both
+# levels, for the record: sign-off has no crosstalk analysis.
+include tools/crosstalk.mk
