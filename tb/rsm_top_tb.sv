@@ -253,6 +253,9 @@ module rsm_top_tb;
   int          ev_take_edge    = 0;
   longint      ev_last_cycle [int];
   int          ev_distance [4];
+  longint      restart_cycle [int];
+  int          restarts        = 0;
+  int          restart_near    = 0;
 
   bit [255:0]  refill_queue [$];
   bit          refill_advance      = 0;
@@ -328,6 +331,13 @@ module rsm_top_tb;
           ev_distance[cycle + 1 - ev_last_cycle[channel]]++;
         end
         ev_last_cycle[channel] = cycle + 1;
+        if (ev_data[25] && model.open_read.exists(channel)) begin
+          restart_cycle[channel] = cycle + 1;
+          restarts++;
+        end else if (restart_cycle.exists(channel)) begin
+          if (!ev_data[25] && cycle + 1 - restart_cycle[channel] inside {[2:5]}) restart_near++;
+          restart_cycle.delete(channel);
+        end
         model.event_in(ev_data, cycle + 1);
         if (model.message != "") fail(model.message);
         model.message = "";
@@ -2160,6 +2170,73 @@ module rsm_top_tb;
   endtask
 
   // ===========================================================================
+  // Test: restart (new read on a channel whose read is still open)
+  // ===========================================================================
+
+  // No channel sends twice in a row while another has events left
+  function automatic void restart_release();
+    int last = -1;
+    forever begin
+      int ready [$];
+      foreach (plan[channel]) if (plan[channel].size() > 0 && channel != last) ready.push_back(channel);
+      if (ready.size() == 0) foreach (plan[channel]) if (plan[channel].size() > 0) ready.push_back(channel);
+      if (ready.size() == 0) break;
+      last = ready[$urandom_range(0, ready.size() - 1)];
+      ev_queue.push_back(plan[last].pop_front());
+    end
+    plan.delete();
+  endfunction
+
+  // Reads shorter than the limit follow each other on every channel, so each
+  // start but the first finds its channel's read open. The last read of a
+  // channel runs to the limit and is closed by it.
+  task automatic restart_round(int per_group, int reads, int limit);
+    for (int g = 0; g < 4; g++) begin
+      int channels [$];
+      while (channels.size() < per_group) begin
+        int channel = 128 * g + $urandom_range(0, 127);
+        bit fresh   = 1;
+        foreach (channels[c]) if (channels[c] == channel) fresh = 0;
+        if (fresh) channels.push_back(channel);
+      end
+      foreach (channels[c]) begin
+        for (int r = 0; r <= reads; r++) begin
+          int        kind   = $urandom_range(0, 9) < 6 ? READ_FORWARD : ($urandom_range(0, 1) ? READ_REVERSE : READ_NOISE);
+          int        length = (r == reads) ? limit : $urandom_range(1, limit - 8);
+          int        codes [$];
+          bit [63:0] words [$];
+          int        read_id;
+          read_codes(kind, read_place(kind, length), length, codes);
+          read_events(channels[c], codes, words, read_id);
+          plan_add(channels[c], words);
+        end
+      end
+      restart_release();
+      drain_and_finish_reads(2000);
+      reg_expect(REG_DROP_EVENTS, model.drop_events);
+    end
+  endtask
+
+  // A chain length above the seed log's sixteen entries keeps every read
+  // open until its close, so no event is dropped for a slot freed early.
+  task automatic test_restart();
+    make_reference(6000, 400);
+    build_index(IMAGE_A, 2, 10);
+    configure(16, 48, 31, 2, 1);
+    load_image(IMAGE_A);
+    map_enable(1);
+    ev_idle_percent = 0;
+
+    // Two, then three channels in turn in each group
+    restart_round(2, 12, 48);
+    restart_round(3, 8, 48);
+
+    note($sformatf("%0d starts on an open read, %0d with the channel's next event 2 to 5 cycles later",
+                   restarts, restart_near));
+    if (restart_near < 100) fail($sformatf("only %0d new starts had the channel's next event 2 to 5 cycles later", restart_near));
+  endtask
+
+  // ===========================================================================
   // Test: dr15 (memory test start against loader, mapping and open slots)
   // ===========================================================================
 
@@ -2663,6 +2740,7 @@ module rsm_top_tb;
       "dr05":     limit_ns = 100000;
       "dr15":     limit_ns = 60000;
       "crafted":  limit_ns = 60000;
+      "restart":  limit_ns = 60000;
       default:    limit_ns = 40000;
     endcase
     fork
@@ -2676,7 +2754,7 @@ module rsm_top_tb;
 
     power_up();
     started = 1;
-    if (!(test_name inside {"workload", "mbist", "regs", "refill", "resets", "dr04", "dr05", "dr06", "dr12", "dr13", "dr15", "crafted"})) begin
+    if (!(test_name inside {"workload", "mbist", "regs", "refill", "resets", "dr04", "dr05", "dr06", "dr12", "dr13", "dr15", "crafted", "restart"})) begin
       fail($sformatf("unknown test %s", test_name));
       finished = 1;
     end
@@ -2785,6 +2863,14 @@ module rsm_top_tb;
     wait (started);
     if (test_name == "crafted") begin
       test_crafted();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "restart") begin
+      test_restart();
       finished = 1;
     end
   end
