@@ -2739,7 +2739,7 @@ module rsm_top_tb;
       "mbist":    limit_ns = 160000;
       "dr05":     limit_ns = 100000;
       "dr15":     limit_ns = 60000;
-      "crafted":  limit_ns = 60000;
+      "crafted":  limit_ns = 120000;
       "restart":  limit_ns = 60000;
       default:    limit_ns = 40000;
     endcase
@@ -2863,6 +2863,13 @@ module rsm_top_tb;
     wait (started);
     if (test_name == "crafted") begin
       test_crafted();
+      map_enable(0);
+      core_reset_assert();
+      step(20);
+      core_reset_release();
+      step(10);
+      wait_status(STATUS_CLEAR_DONE, 1, 50, "histogram clearing ahead of the restart reads");
+      test_restart();
       finished = 1;
     end
   end
