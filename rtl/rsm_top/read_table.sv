@@ -69,6 +69,18 @@ module read_table (
   logic [63:0][1:0]  slot_gen;
   logic [63:0][15:0] slot_read_id;
 
+  // A start on a channel with an open slot takes the old slot out of lookup
+  // at once, so that its later events find only the new slot. The old slot
+  // stays open until the hasher's close, which checks that state.
+  logic [63:0]       slot_superseded;
+  logic [63:0]       slot_found;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      slot_found[i] = (slot_state[i] == OPEN) && !slot_superseded[i];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Stage 1: channel match against the group's open slots
   // ---------------------------------------------------------------------------
@@ -87,7 +99,7 @@ module read_table (
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      match1[s] = (slot_state[{group1, 4'(s)}] == OPEN) && (slot_channel[{group1, 4'(s)}] == s1_channel[6:0]);
+      match1[s] = slot_found[{group1, 4'(s)}] && (slot_channel[{group1, 4'(s)}] == s1_channel[6:0]);
     end
   end
 
@@ -131,7 +143,7 @@ module read_table (
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      open2[s] = slot_state[{group2, 4'(s)}] == OPEN;
+      open2[s] = slot_found[{group2, 4'(s)}];
       free2[s] = slot_state[{group2, 4'(s)}] == FREE;
     end
   end
@@ -211,6 +223,20 @@ module read_table (
         end
         if (alloc && (alloc_index == 6'(i))) begin
           slot_gen[i] <= alloc_gen;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_superseded <= '0;
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        if (alloc && (alloc_index == 6'(i))) begin
+          slot_superseded[i] <= 1'b0;
+        end else if (s2_valid && s2_start && hit2 && ({group2, hit_slot} == 6'(i))) begin
+          slot_superseded[i] <= 1'b1;
         end
       end
     end
