@@ -22,11 +22,16 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 # Each checker binds into the original RTL, keeps the mutated logic beside
 # it and asserts that the two agree wherever the design reads that logic.
 # Proved for every reachable state, the mutant's run is then the original's.
+# The top's mutant 15 is refuted and stays out of the Makefile's proofs: an
+# event that finds two open slots of its channel takes the OR of their
+# indices, which can name a slot that is opened just then over a stale count
+# of 2,047.
 PROOFS = {
     "map_engine-6":  {"top": "map_engine",   "checker": "beat_bit_check.sv"},
     "map_engine-18": {"top": "read_ctx",     "checker": "present_check.sv"},
     "map_engine-30": {"top": "map_engine",   "checker": "clear_wait_check.sv"},
     "rsm_top-2":     {"top": "top8_tracker", "checker": "tracker_place_check.sv"},
+    "rsm_top-15":    {"top": "seed_front",   "checker": "entry_off_check.sv", "sources": "top"},
 }
 
 # Bad inputs: each changes the checker's mutant, or the RTL, so that the two
@@ -70,12 +75,25 @@ FAULTS = {
             "new": "accept ? 1'b1 : work_valid[4]",
         },
     ],
+    "rsm_top-15": [
+        {
+            "file": "tests/mutants/entry_off_check.sv",
+            "old": "(s5_offset != OFFSET_MAX || s5_run >= 3'd3)",
+            "new": "(s5_run >= 3'd3)",
+        },
+    ],
 }
 
 MACROS      = ["fakeram_256x64", "fakeram7_128x64"]
 FAULT_DEPTH = 60
-SOURCES     = json.load(open(os.path.join(ROOT, "designs", "map_engine.json")))["files"]
 HELPERS     = ["tests/mutants/macros.sv", "tests/mutants/reset_start.sv"]
+
+# The top's seed path is proved on the read table and the hasher alone, with
+# the partitions' free of a slot left as a free input.
+SOURCES = {
+    "partition": json.load(open(os.path.join(ROOT, "designs", "map_engine.json")))["files"],
+    "top":       ["rtl/rsm_top/read_table.sv", "rtl/rsm_top/seed_hasher.sv", "tests/mutants/seed_front.sv"],
+}
 
 
 def job(proof, files, timeout, fault):
@@ -111,7 +129,8 @@ def run(name, out_dir, fault, timeout):
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
 
-    files = [os.path.join(ROOT, path) for path in HELPERS + SOURCES + [f"tests/mutants/{proof['checker']}"]]
+    sources = SOURCES[proof.get("sources", "partition")]
+    files = [os.path.join(ROOT, path) for path in HELPERS + sources + [f"tests/mutants/{proof['checker']}"]]
 
     # Bad copy
     if fault:
