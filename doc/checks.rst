@@ -377,8 +377,8 @@ Boundary         At least one timed path enters the partitions and one leaves th
 ================ ==========================================================================
 
 Three kinds of object are left out of these counts. A driver whose net
-reaches nothing has no wire to extract (261 in the build of commit
-d8b3454, spare outputs of adders and repair cells). An input port that reaches no cell is
+reaches nothing has no wire to extract (260 in the build of commit
+a9fecf5, spare outputs of adders and repair cells). An input port that reaches no cell is
 no endpoint (42 bits: ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``,
 ``axi_wdata[31:16]`` and ``ev_data[63:42]``). In ``func`` and ``mbist`` the
 constraints cut every path from the chain inputs, and the timer counts the
@@ -436,37 +436,43 @@ minutes without them.
 7.6 Results
 -----------
 
-The run below was made on the final layouts of the build of commit d8b3454
-(the partition's layout is that of commit 4d49800). Every session passed.
-The table gives the worst slack of the judged side and the worst path into
-and out of the partitions, in ps.
+The run below was made on the final layouts of the build of commit a9fecf5
+(the partition's layout is that of commit 4d49800), with ``THREADS=4``.
+Every session passed. The table gives the worst slack of the judged side
+and the worst path into and out of the partitions, in ps.
 
 ======= ========= ======== ========= ====================================== ========================================
 Corner  Mode      WNS      Worst in  Worst path into a partition            Worst path out of a partition
                            partition
 ======= ========= ======== ========= ====================================== ========================================
-slow    func      +6.0     +11.0     +83.5, ``rst_n`` to the reset          +28.3, ``u_engine1`` lock-up latch of
-                                     synchronizer of ``u_engine1``          chain 3 to the top's chain end
-slow    shift     0.0      0.0       0.0, ``scan_in[12]`` to the lock-up    +2,168.3, same latch
-                                     latch of ``u_engine0`` chain 4
+slow    func      +9.7     +11.0     +118.8, hit dispatch entry to          +32.4, ``u_engine0`` reset synchronizer
+                                     ``u_engine1`` unpack port register     to the top's ``u_index_lookup``
+slow    shift     0.0      0.0       0.0, ``scan_in[12]`` to the lock-up    +2,184.0, ``u_engine1`` lock-up latch
+                                     latch of ``u_engine0`` chain 4         of chain 4 to the top's chain end
 slow    capture   0.0      0.0       as ``shift``                           as ``shift``
-slow    mbist     +6.0     +11.0     as ``func``                            as ``func``
-fast    func      +7.7     +12.4     +70.6, hit dispatch entry to           +43.1, ``u_engine2`` ``u_mbist.fail[10]``
-                                     ``u_engine1`` unpack port register     to the top's ``part_fail_q[46]``
-fast    shift     +7.7     +12.4     +32.7, ``scan_in[30]`` to the lock-up  as ``func``
-                                     latch of ``u_engine1`` chain 6
-fast    capture   +7.7     +12.4     as ``shift``                           as ``func``
-fast    mbist     +7.7     +12.4     as ``func``                            as ``func``
+slow    mbist     +9.7     +11.0     as ``func``                            as ``func``
+fast    func      +8.4     +12.4     +70.8, hit dispatch entry to           +44.9, ``u_engine3`` ``dec_data[9]`` to
+                                     ``u_engine1`` unpack port register     the top's decision collector
+fast    shift     +3.7     +12.4     +24.3, ``scan_in[66]`` to the lock-up  as ``func``
+                                     latch of ``u_engine3`` chain 10
+fast    capture   +3.7     +12.4     as ``shift``                           as ``func``
+fast    mbist     +8.4     +12.4     as ``func``                            as ``func``
 ======= ========= ======== ========= ====================================== ========================================
 
 The worst setup path at the slow corner runs from the input port
-``refill_data[248]`` to its port register, and the worst hold path at the
-fast corner lies in the top's index loader (``target[9]`` to
-``target[10]``). Inside the partitions the worst setup slack is +11.0 ps and
+``refill_data[163]`` to its port register. The worst hold path at the fast
+corner lies in the top's read table (``s2_read_id[0]`` to
+``s2_read_id[9]``) in ``func`` and ``mbist``, and runs from the input port
+``axi_wvalid`` to its register on ``scan_clk`` in ``shift`` and
+``capture``. Inside the partitions the worst setup slack is +11.0 ps and
 the worst hold slack +12.4 ps, the same in all four instances, because their
 clock comes from one tree and their wires from one file. Every session
-found 261 drivers without load, 42 unused inputs and, in ``func`` and
+found 260 drivers without load, 42 unused inputs and, in ``func`` and
 ``mbist``, 72 cut pins.
+
+The run on the build of commit d8b3454 gave setup +6.0 ps at the slow
+corner in ``func`` and ``mbist`` and hold +7.7 ps at the fast corner in
+every mode.
 
 The run on the build of commit 4d49800 missed setup at the slow corner by
 13.8 ps in ``func`` and ``mbist``, on input ports to the top's port
@@ -555,12 +561,12 @@ run takes about 20 s on four threads and stops after 15 minutes
 8.4 Results
 -----------
 
-The run on the top's final netlist of 04:40 and the partition's of 03:50
-passed. March C- took 40,966 cycles (29.3 us at 1.4 GHz) and the fail map
-read zero. The RTL testbench's figure of 40,974 cycles lies within one status
+The run on the final netlists of the build of commit a9fecf5 passed.
+March C- took 40,966 cycles (29.3 us at 1.4 GHz) and the fail map read
+zero. The RTL testbench's figure of 40,974 cycles lies within one status
 read of it, since both poll ``MBIST_STATUS`` and take their counts at
 different points of a transfer. The run record ``mbist-routed`` holds the
-log.
+log of the first such run, on an earlier build, with the same count.
 
 ``make check-mbist-gate-fault`` puts a copy of the histogram bank model under
 ``build/checks/mbist_gate/fault/`` in which row 37 of bank 5 in ``u_engine2``
@@ -607,7 +613,8 @@ view, and passes when each copy fails.
 9.3 Results
 -----------
 
-The run on the final layouts of commit d8b3454 gave the figures below, in ps
+The run on the final layouts of the build of commit a9fecf5, with
+``THREADS=4``, gave the figures below, in ps
 (minimum, maximum and mean insertion, then skew). A negative imbalance means
 that the partition's registers are clocked before the top's own flip-flops.
 The top's tree stage sets each partition's clock pin from the mean
@@ -619,12 +626,12 @@ Group                            SS                             FF
 ================================ ============================== ==============================
 Partition, 15,161 flip-flops     187.7, 218.5, 203.6; 30.8      126.1, 152.0, 138.0; 25.9
 Partition, 18 SRAMs              204.6, 234.2, 219.6; 29.6      132.9, 157.3, 144.0; 24.4
-Top, 13,981 flip-flops           409.3, 459.1, 432.4; 49.8      263.7, 298.4, 283.8; 34.7
-Top, 10 SRAMs                    430.9, 474.7, 450.7; 43.9      280.5, 302.3, 290.5; 21.7
-Top, ``axi_clk``, 160 flip-flops 444.7, 463.0, 453.6; 18.3      281.1, 292.2, 286.3; 11.1
-Imbalance with views             +1.5 to +11.4                  +5.1 to +10.7
-Flat, all ``clk`` sinks          399.6, 475.1, 433.9; 75.4      258.2, 314.8, 288.5; 56.5
-Flat imbalance                   -3.9 to +5.9                   +2.2 to +7.8
+Top, 13,981 flip-flops           417.3, 465.2, 437.1; 47.9      273.3, 311.5, 289.6; 38.1
+Top, 10 SRAMs                    433.6, 474.5, 452.1; 40.8      281.2, 313.7, 297.4; 32.5
+Top, ``axi_clk``, 160 flip-flops 446.5, 463.4, 455.0; 16.9      280.7, 291.2, 286.3; 10.6
+Imbalance with views             +1.6 to +4.9                   -1.1 to +7.5
+Flat, all ``clk`` sinks          407.3, 474.5, 435.5; 67.2      268.5, 317.5, 289.6; 49.0
+Flat imbalance                   -3.8 to -0.6                   -4.0 to +4.6
 ================================ ============================== ==============================
 
 The imbalance with views adds the view's minimum and maximum clock tree

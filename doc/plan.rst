@@ -527,6 +527,14 @@ to the monitor, so the top's M8 and M9 straps leave a window at both and
 neither is a source. Each bump is modelled in the drop analysis by source
 points on the M9 straps under its 16 um landing pad.
 
+At both levels the M5 straps reach every rail through a via stack at each
+crossing, the rails along an SRAM's upper and lower outline included, so
+that no rail is fed from its ends alone. The SRAMs' grids therefore keep a
+halo one row narrower above and below the macro than beside it. The top
+builds its grid again with that halo once its cells are placed, so that its
+placement is that of the grid with the full halo (run record
+``top-sram-rails``).
+
 The static drop limit is 3% (21 mV) per rail at 1.25 times the peak workload's
 power. Drop is linear in current, so the limit at peak power is 2.4%, shared
 between the levels as below because their drops add.
@@ -828,4 +836,11 @@ TAP status copy         the crossing check of the top's       the status request
                         with no select from the synchronized  synchronized acknowledge equals the
                         acknowledge                           request, and zeros otherwise (interface
                                                               datasheet, section 8)
+Read table restart      the top bench's restart reads, which  a start that finds its channel's slot open
+                        fail, and a bounded search on the     takes that slot out of the channel lookup
+                        read table and the seed hasher: an    at once, by a flag that the slot's next
+                        event two to five cycles after a      allocation clears; the slot stays open
+                        start on its channel matched the old  until the hasher's close (interface
+                        and the new slot, and the ORed codes  datasheet, section 4.8; run record
+                        named a third slot                    ``read-table-restart``)
 ======================= ===================================== ==========================================

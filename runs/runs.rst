@@ -19,8 +19,9 @@ A setup WNS of 0.0 at the partition is that of the scan-in lockup latches,
 which borrow time and report zero slack. The worst flip-flop path of those
 runs is given in brackets where it was kept. The record that explains each
 group of rows is named in the first column (``clock-balance`` is the record
-``partition-clock-balance`` and ``cell-padding`` the record
-``top-cell-padding``).
+``partition-clock-balance``, ``cell-padding`` the record
+``top-cell-padding``, ``sram-rails`` the record ``top-sram-rails`` and
+``restart`` the record ``read-table-restart``).
 
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 Run                                      Level       Reached    WNS       TNS        Hold WNS  Overflow DRC   Cell area  Util %
@@ -77,6 +78,8 @@ routing-overflow: straps cut after tree  map_engine  7_groute   —         — 
 cell-padding: final, e55f45d             rsm_top     10_gds     +1.3      0          +8.5      0        0     10,232.8   82.2
 cell-padding: SRAM rail feed, d14dc40    rsm_top     10_gds     +0.6      0          +10.8     1        0     10,354.2   82.3
 cell-padding: setup margin 5 ps          rsm_top     10_gds     +1.5      0          +11.0     1        0     10,354.2   82.3
+sram-rails: grid after placement         rsm_top     10_gds     +2.1      0          +8.4      1        0     10,213.3   82.2
+restart: read table, 5f4efaa             rsm_top     10_gds     +0.4      0          +10.5     3        0     10,650.5   82.4
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 
 The placement rows are as the committed placement reports give them, before
