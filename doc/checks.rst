@@ -377,8 +377,8 @@ Boundary         At least one timed path enters the partitions and one leaves th
 ================ ==========================================================================
 
 Three kinds of object are left out of these counts. A driver whose net
-reaches nothing has no wire to extract (260 in the build of commit
-a9fecf5, spare outputs of adders and repair cells). An input port that reaches no cell is
+reaches nothing has no wire to extract (270 in the build of commit
+5f4efaa, spare outputs of adders and repair cells). An input port that reaches no cell is
 no endpoint (42 bits: ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``,
 ``axi_wdata[31:16]`` and ``ev_data[63:42]``). In ``func`` and ``mbist`` the
 constraints cut every path from the chain inputs, and the timer counts the
@@ -436,7 +436,7 @@ minutes without them.
 7.6 Results
 -----------
 
-The run below was made on the final layouts of the build of commit a9fecf5
+The run below was made on the final layouts of the build of commit 5f4efaa
 (the partition's layout is that of commit 4d49800), with ``THREADS=4``.
 Every session passed. The table gives the worst slack of the judged side
 and the worst path into and out of the partitions, in ps.
@@ -445,34 +445,37 @@ and the worst path into and out of the partitions, in ps.
 Corner  Mode      WNS      Worst in  Worst path into a partition            Worst path out of a partition
                            partition
 ======= ========= ======== ========= ====================================== ========================================
-slow    func      +9.7     +11.0     +118.8, hit dispatch entry to          +32.4, ``u_engine0`` reset synchronizer
+slow    func      +11.0    +11.0     +83.9, hit dispatch entry to           +47.3, ``u_engine1`` reset synchronizer
                                      ``u_engine1`` unpack port register     to the top's ``u_index_lookup``
-slow    shift     0.0      0.0       0.0, ``scan_in[12]`` to the lock-up    +2,184.0, ``u_engine1`` lock-up latch
-                                     latch of ``u_engine0`` chain 4         of chain 4 to the top's chain end
+slow    shift     0.0      0.0       0.0, ``scan_in[12]`` to the lock-up    +2,187.7, ``u_engine0`` lock-up latch
+                                     latch of ``u_engine0`` chain 4         of chain 12 to the top's chain end
 slow    capture   0.0      0.0       as ``shift``                           as ``shift``
-slow    mbist     +9.7     +11.0     as ``func``                            as ``func``
-fast    func      +8.4     +12.4     +70.8, hit dispatch entry to           +44.9, ``u_engine3`` ``dec_data[9]`` to
+slow    mbist     +11.0    +11.0     as ``func``                            as ``func``
+fast    func      +11.4    +12.4     +70.5, hit dispatch entry to           +38.0, ``u_engine2`` ``dec_data[17]`` to
                                      ``u_engine1`` unpack port register     the top's decision collector
-fast    shift     +3.7     +12.4     +24.3, ``scan_in[66]`` to the lock-up  as ``func``
-                                     latch of ``u_engine3`` chain 10
-fast    capture   +3.7     +12.4     as ``shift``                           as ``func``
-fast    mbist     +8.4     +12.4     as ``func``                            as ``func``
+fast    shift     +9.6     +12.4     +27.3, ``scan_in[29]`` to the lock-up  as ``func``
+                                     latch of ``u_engine1`` chain 5
+fast    capture   +9.6     +12.4     as ``shift``                           as ``func``
+fast    mbist     +11.4    +12.4     as ``func``                            as ``func``
 ======= ========= ======== ========= ====================================== ========================================
 
-The worst setup path at the slow corner runs from the input port
-``refill_data[163]`` to its port register. The worst hold path at the fast
-corner lies in the top's read table (``s2_read_id[0]`` to
-``s2_read_id[9]``) in ``func`` and ``mbist``, and runs from the input port
-``axi_wvalid`` to its register on ``scan_clk`` in ``shift`` and
+The worst setup path at the slow corner lies inside each partition, from the
+SRAM of bank 7 to its write buffer (+11.0 ps); the top's own worst runs from
+the register block's write request to a threshold register and from the
+input ports ``refill_data`` to their port registers (+11.4 ps). The worst
+hold path at the fast corner lies in the register block (``req_word[6]`` to
+``req_word[5]``) in ``func`` and ``mbist``, and runs from the input port
+``axi_araddr[4]`` to its register on ``scan_clk`` in ``shift`` and
 ``capture``. Inside the partitions the worst setup slack is +11.0 ps and
 the worst hold slack +12.4 ps, the same in all four instances, because their
 clock comes from one tree and their wires from one file. Every session
-found 260 drivers without load, 42 unused inputs and, in ``func`` and
+found 270 drivers without load, 42 unused inputs and, in ``func`` and
 ``mbist``, 72 cut pins.
 
-The run on the build of commit d8b3454 gave setup +6.0 ps at the slow
-corner in ``func`` and ``mbist`` and hold +7.7 ps at the fast corner in
-every mode.
+The run on the build of commit a9fecf5 gave setup +9.7 ps at the slow
+corner in ``func`` and ``mbist``, and hold +8.4 ps at the fast corner in
+``func`` and ``mbist`` and +3.7 ps in ``shift`` and ``capture``; the run on
+the build of commit d8b3454 gave setup +6.0 ps and hold +7.7 ps.
 
 The run on the build of commit 4d49800 missed setup at the slow corner by
 13.8 ps in ``func`` and ``mbist``, on input ports to the top's port
@@ -561,7 +564,7 @@ run takes about 20 s on four threads and stops after 15 minutes
 8.4 Results
 -----------
 
-The run on the final netlists of the build of commit a9fecf5 passed.
+The run on the final netlists of the build of commit 5f4efaa passed.
 March C- took 40,966 cycles (29.3 us at 1.4 GHz) and the fail map read
 zero. The RTL testbench's figure of 40,974 cycles lies within one status
 read of it, since both poll ``MBIST_STATUS`` and take their counts at
@@ -613,7 +616,7 @@ view, and passes when each copy fails.
 9.3 Results
 -----------
 
-The run on the final layouts of the build of commit a9fecf5, with
+The run on the final layouts of the build of commit 5f4efaa, with
 ``THREADS=4``, gave the figures below, in ps
 (minimum, maximum and mean insertion, then skew). A negative imbalance means
 that the partition's registers are clocked before the top's own flip-flops.
@@ -626,12 +629,12 @@ Group                            SS                             FF
 ================================ ============================== ==============================
 Partition, 15,161 flip-flops     187.7, 218.5, 203.6; 30.8      126.1, 152.0, 138.0; 25.9
 Partition, 18 SRAMs              204.6, 234.2, 219.6; 29.6      132.9, 157.3, 144.0; 24.4
-Top, 13,981 flip-flops           417.3, 465.2, 437.1; 47.9      273.3, 311.5, 289.6; 38.1
-Top, 10 SRAMs                    433.6, 474.5, 452.1; 40.8      281.2, 313.7, 297.4; 32.5
-Top, ``axi_clk``, 160 flip-flops 446.5, 463.4, 455.0; 16.9      280.7, 291.2, 286.3; 10.6
-Imbalance with views             +1.6 to +4.9                   -1.1 to +7.5
-Flat, all ``clk`` sinks          407.3, 474.5, 435.5; 67.2      268.5, 317.5, 289.6; 49.0
-Flat imbalance                   -3.8 to -0.6                   -4.0 to +4.6
+Top, 14,045 flip-flops           438.6, 478.4, 459.5; 39.8      289.4, 317.5, 303.2; 28.2
+Top, 10 SRAMs                    462.0, 492.4, 477.9; 30.4      302.2, 322.4, 311.7; 20.2
+Top, ``axi_clk``, 160 flip-flops 466.9, 483.9, 475.3; 16.9      293.9, 304.0, 299.0; 10.1
+Imbalance with views             -5.2 to +3.5                   -1.8 to +4.1
+Flat, all ``clk`` sinks          423.3, 494.1, 453.9; 70.8      281.5, 327.4, 301.5; 45.9
+Flat imbalance                   -10.6 to -1.9                  -4.7 to +1.2
 ================================ ============================== ==============================
 
 The imbalance with views adds the view's minimum and maximum clock tree
