@@ -142,15 +142,22 @@ worst is +11.4 ps. The document "Jelep-RSM own checks", sections 7.6 and
 The partition's whole run of the build of commit a9fecf5 had been stopped
 by the machine running out of memory (run record ``top-sram-rails``,
 section 4), so the partition's whole run was made again on this build
-(``signoff run signoff/map_engine.toml -j 8``, from 00:37), alone but for
-CI, before the top's whole run (``signoff run signoff/rsm_top.toml -j 8
---record``). Neither had ended when this record was written.
+(``signoff run signoff/map_engine.toml -j 8``, from 00:37), beside CI. Every
+check passed but ``routing``, which had not ended when the top's whole run
+was started beside it at 01:27; at 01:33 the machine ran out of memory
+again and its kernel stopped the partition's run. The top's run was
+stopped at 01:40, and the partition's run started again alone, to be
+followed by the top's. A partition run and a top run need about 20 and
+16 GB each, with up to 2.5 GB for each timing session, and the machine has
+47 GB, so the two whole runs cannot share it.
 
 7 Open
 ======
 
 * The top's whole sign-off of this build (section 6).
 * The induction proof of the checker of section 1 on the changed read table
-  was not run, so the top's mutant 15 stays unproved.
+  (``python3 tests/mutants/prove.py --out-dir /tmp/m15 rsm_top-15``) ran
+  out of its 900 s and decided nothing, so the top's mutant 15 stays
+  unproved and is not among the proofs that ``make check-mutants`` runs.
 * Three gcell edges at the top and one in the partition are one track over
   the adjusted capacity, with free tracks.
