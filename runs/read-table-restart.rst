@@ -155,7 +155,7 @@ followed by the top's. A partition run and a top run need about 20 and
 the commits that only add records, documents and the unrun proof of
 mutant 15), with an empty home folder, ``THREADS=4`` and
 ``SIGNOFF_JOBS=4``, ran from 00:38 to 02:16 and ended with ``19 passed, 0
-failed``; the run on the tree of commit 735fd0f, before the read table
+failed``; the run on a clean clone of commit a9fecf5, before the read table
 change, had ended the same way at 00:29.
 
 7 Open
