@@ -146,8 +146,14 @@ section 4), so the partition's whole run was made again on this build
 check passed but ``routing``, which had not ended when the top's whole run
 was started beside it at 01:27; at 01:33 the machine ran out of memory
 again and its kernel stopped the partition's run. The top's run was
-stopped at 01:40, and the partition's run started again alone, to be
-followed by the top's. A partition run and a top run need about 20 and
+stopped at 01:40, and the partition's run started again alone. It ended at
+02:57 with::
+
+    SIGNOFF PASS map_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the figures of the partition's earlier runs (setup 0 ps at the scan-in
+lock-up latches, hold +12.3 ps, 174.5 mW). The top's whole run started
+alone at 02:57. A partition run and a top run need about 20 and
 16 GB each, with up to 2.5 GB for each timing session, and the machine has
 47 GB, so the two whole runs cannot share it.
 
