@@ -153,8 +153,17 @@ stopped at 01:40, and the partition's run started again alone. It ended at
 
 with the figures of the partition's earlier runs (setup 0 ps at the scan-in
 lock-up latches, hold +12.3 ps, 174.5 mW). The top's whole run started
-alone at 02:57. A partition run and a top run need about 20 and
-16 GB each, with up to 2.5 GB for each timing session, and the machine has
+alone at 02:57 (``signoff run signoff/rsm_top.toml -j 8 --record``). By
+04:44 every check that had ended had passed, ``slack`` (worst setup +9.9
+ps at SS in ``func`` and ``mbist``, worst hold +11.3 ps at FF in every
+mode) and ``drc`` among them, and the drop read 1.51% on VDD; ``ir`` on
+VSS, ``routing``, ``levels`` and ``record`` had not ended, so the build is
+not yet signed off and ``runs/signoff.csv`` has no row of it::
+
+    PASS  slack        84 of 84 items passed, 3937 s
+    PASS  drc          3 of 3 items passed, 5449 s
+
+A partition run and a top run need about 20 and 16 GB each, with up to 2.5 GB for each timing session, and the machine has
 47 GB, so the two whole runs cannot share it.
 
 ``.ci/run`` on a clean clone of the same tree as commit 5f4efaa (before
