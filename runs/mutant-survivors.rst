@@ -135,6 +135,18 @@ failed at step 30 of the search.
    PASS mutant proof fault map_engine-30: the bad copy of rtl/map_engine/hist_bank.sv was refuted in 303 s
    PASS mutant proof fault rsm_top-2: the bad copy of tests/mutants/tracker_place_check.sv was refuted in 3 s
 
+In CI on a clean clone of commit ea3632c, the bad copy of mutant 30 ended
+undecided at its 900 s time-out (``FAIL mutant proof fault map_engine-30:
+the bad copy ended TIMEOUT, not FAIL``), and with it the CI run; its two CI
+runs before had refuted it in 830 and 714 s. Their logs show the search's
+time in one frame: frames 0 to 32 took 60 s, and frame 33, which holds the
+failing run, took the rest. Since the commit after ea3632c the search for
+that bad copy uses ABC's Satoko solver (``-s``), which found the failing run
+at frame 33 in 26 s of search, 119 s in all with the model's preparation
+(``python3 tests/mutants/prove.py --fault map_engine-30``). The same solver
+took over 700 s on the bad copy of mutant 18 without ending, where the
+default solver took 350 to 480 s, so the others keep the default.
+
 The one-row full clear alone was also run through mutant 6's proof, which
 still passed in 43 s, so that bad copy fails by its changed bit. The same
 run for mutant 30 ended undecided at its 900 s time-out, so its bad copy's

@@ -29,7 +29,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 PROOFS = {
     "map_engine-6":  {"top": "map_engine",   "checker": "beat_bit_check.sv"},
     "map_engine-18": {"top": "read_ctx",     "checker": "present_check.sv"},
-    "map_engine-30": {"top": "map_engine",   "checker": "clear_wait_check.sv"},
+    "map_engine-30": {"top": "map_engine",   "checker": "clear_wait_check.sv", "fault_solver": "-s"},
     "rsm_top-2":     {"top": "top8_tracker", "checker": "tracker_place_check.sv"},
     "rsm_top-15":    {"top": "seed_front",   "checker": "entry_off_check.sv", "sources": "top"},
 }
@@ -101,9 +101,14 @@ def job(proof, files, timeout, fault):
     cuts = " ".join(f"t:{macro}" for macro in MACROS)
     # A bad copy is searched for a failing run of bounded length instead,
     # because the induction did not reach the partition's failing runs
-    # within its time-out.
+    # within its time-out. The frame that holds the failing run is the slow
+    # one, and the solver that finds it fastest differs: for the bad copy of
+    # the partition's mutant 30, ABC's default solver took 600 to 830 s of
+    # the 900 s allowed and its Satoko solver (-s) 3 s, while Satoko took
+    # over 700 s on the bad copy of mutant 18, which the default solver
+    # refutes in 350 to 480 s.
     mode = ["mode bmc", f"depth {FAULT_DEPTH}"] if fault else ["mode prove"]
-    engine = "abc bmc3" if fault else "abc pdr"
+    engine = f"abc bmc3 {proof.get('fault_solver', '')}".strip() if fault else "abc pdr"
     return "\n".join([
         "[options]",
         *mode,
