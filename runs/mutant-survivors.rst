@@ -149,8 +149,12 @@ default solver took 350 to 480 s, so the others keep the default.
 
 The one-row full clear alone was also run through mutant 6's proof, which
 still passed in 43 s, so that bad copy fails by its changed bit. The same
-run for mutant 30 ended undecided at its 900 s time-out, so its bad copy's
-failure was not separated from the shorter full clear.
+run for mutant 30 ended undecided at its 900 s time-out. The one-row full
+clear alone was then searched to 60 cycles as a bad copy of mutant 30, with
+the Satoko solver, and no failing run was found (``PASS`` in 156 s, from a
+copy of ``prove.py`` with the slot clear's change taken out; the copy is not
+committed). Within those 60 cycles the bad copy of mutant 30 therefore fails
+by its shorter slot clear, not by the shorter full clear.
 
 Mutant 6's proof covers the FIFO head while it is valid. That the read
 context takes the head only while ``head_valid`` is 1 (every use of a beat
