@@ -185,7 +185,15 @@ No proof of this was found. On the hasher alone the slot check is an input,
 which lets an event at offset 2,047 be judged, and the equivalence checker
 left that module undecided. A proof needs the read table and the path by which a decision
 frees a slot, which runs through the partitions, and none was run at that
-level.
+level. A checker on the read table and the hasher together
+(``tests/mutants/entry_off_check.sv`` on ``seed_front``, with the
+partitions' free of a slot as a free input; ``python3
+tests/mutants/prove.py rsm_top-15``) first failed, which led to the read
+table change of commit 5f4efaa (run record ``read-table-restart``). On the
+changed read table its induction decided nothing, within 900 s and again
+within 10,000 s (``--timeout 10000``, ``DONE (TIMEOUT, rc=8)``), so the
+mutant stays unproved and the proof is not among those of ``make
+check-mutants``.
 
 5 What was not done
 ===================

@@ -22,10 +22,11 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 # Each checker binds into the original RTL, keeps the mutated logic beside
 # it and asserts that the two agree wherever the design reads that logic.
 # Proved for every reachable state, the mutant's run is then the original's.
-# The top's mutant 15 is refuted and stays out of the Makefile's proofs: an
-# event that finds two open slots of its channel takes the OR of their
-# indices, which can name a slot that is opened just then over a stale count
-# of 2,047.
+# The top's mutant 15 stays out of the Makefile's proofs. On the read table
+# before commit 5f4efaa it was refuted: an event that found two open slots
+# of its channel took the OR of their indices, which could name a slot that
+# was opened just then over a stale count of 2,047. On the changed read
+# table the induction ends undecided at its time-out (10,000 s tried).
 PROOFS = {
     "map_engine-6":  {"top": "map_engine",   "checker": "beat_bit_check.sv"},
     "map_engine-18": {"top": "read_ctx",     "checker": "present_check.sv"},
