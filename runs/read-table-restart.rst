@@ -154,14 +154,47 @@ stopped at 01:40, and the partition's run started again alone. It ended at
 with the figures of the partition's earlier runs (setup 0 ps at the scan-in
 lock-up latches, hold +12.3 ps, 174.5 mW). The top's whole run started
 alone at 02:57 (``signoff run signoff/rsm_top.toml -j 8 --record``). By
-04:44 every check that had ended had passed, ``slack`` (worst setup +9.9
-ps at SS in ``func`` and ``mbist``, worst hold +11.3 ps at FF in every
-mode) and ``drc`` among them, and the drop read 1.51% on VDD; ``ir`` on
-VSS, ``routing``, ``levels`` and ``record`` had not ended, so the build is
-not yet signed off and ``runs/signoff.csv`` has no row of it::
+04:44 every check that had ended had passed, ``slack`` and ``drc`` among
+them; ``ir`` on VSS, ``routing``, ``levels`` and ``record`` had not ended
+when the machine's session stopped, which stopped the run too.
 
-    PASS  slack        84 of 84 items passed, 3937 s
-    PASS  drc          3 of 3 items passed, 5449 s
+The top's whole run was started again on the same build at 06:43, with the
+partition's passing run of 02:57 under ``build/signoff/map_engine``, and
+with CI (four threads, four sign-off cores) beside it from 07:08 to 08:38.
+It ended at 09:50 (11,003 s) with::
+
+    PASS  slack        84 of 84 items passed, 4291 s
+    PASS  drc          3 of 3 items passed, 6004 s
+    PASS  ir           2 of 2 items passed, 7272 s
+    PASS  routing      6 of 6 items passed, 11003 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rsm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures went to ``runs/signoff.csv``: setup +9.9 ps at SS (``func`` and
+``mbist``), hold +11.3 ps at FF in every mode, 573.8 mW on the workload at
+TT, 54,676 synthesized cells (the count that sign-off's own synthesis
+gives), 832,003 um of signal wire and 128,676 timed endpoints. Its drop was
+1.51% on VDD (10.5 mV, in ``u_engine2``) and 1.57% on VSS (11.0 mV, at a
+clock buffer), against the limit of 2%::
+
+    drop/VDD  1.5071 % (at most 2), 10.5 mV at u_engine2 (100.008, 101.337)
+    drop/VSS  1.5657 % (at most 2), 11 mV at clkbuf_10_22__f__019766_ (212.274, 352.62)
+
+The worst register paths of its ``slack`` check, at SS and FF in each
+mode (the report's items, cut to the slack and the path's ends)::
+
+    setup/func/SS     0.009918 ns  refill_data[197] to u_index_loader.port_data[197]$_DFF_P_/D
+    hold/func/FF      0.011336 ns  u_reg_block.req_word[6]$_DFFE_PP_/QN to u_reg_block.req_word[5]$_DFFE_PP_/SI
+    setup/shift/SS    0.37903 ns   rst_n to u_engine3/rst_n
+    hold/shift/FF     0.011336 ns  u_reg_block.req_word[6]$_DFFE_PP_/QN to u_reg_block.req_word[5]$_DFFE_PP_/SI
+    setup/capture/SS  0.37903 ns   rst_n to u_engine3/rst_n
+    hold/capture/FF   0.011336 ns  u_reg_block.req_word[6]$_DFFE_PP_/QN to u_reg_block.req_word[5]$_DFFE_PP_/SI
+    setup/mbist/SS    0.009918 ns  refill_data[197] to u_index_loader.port_data[197]$_DFF_P_/D
+    hold/mbist/FF     0.011336 ns  u_reg_block.req_word[6]$_DFFE_PP_/QN to u_reg_block.req_word[5]$_DFFE_PP_/SI
+
+Both levels of the build of commit 5f4efaa are so signed off.
 
 A partition run and a top run need about 20 and 16 GB each, with up to 2.5 GB for each timing session, and the machine has
 47 GB, so the two whole runs cannot share it.
@@ -171,15 +204,21 @@ the commits that only add records, documents and the unrun proof of
 mutant 15), with an empty home folder, ``THREADS=4`` and
 ``SIGNOFF_JOBS=4``, ran from 00:38 to 02:16 and ended with ``19 passed, 0
 failed``; the run on a clean clone of commit a9fecf5, before the read table
-change, had ended the same way at 00:29.
+change, had ended the same way at 00:29. CI on a clean clone of commit
+ea3632c then failed on the bad copy of the partition's mutant 30, whose
+bounded search ran out of its 900 s (run record ``mutant-survivors``,
+section 3); with the search's solver changed, ``.ci/run`` on a clean clone
+of commit 3708b07, the same way, ran from 07:08 to 08:38 and ended with
+``19 passed, 0 failed`` (that bad copy refuted in 112 s).
 
 7 Open
 ======
 
-* The top's whole sign-off of this build (section 6).
 * The induction proof of the checker of section 1 on the changed read table
   (``python3 tests/mutants/prove.py --out-dir /tmp/m15 rsm_top-15``) ran
-  out of its 900 s and decided nothing, so the top's mutant 15 stays
-  unproved and is not among the proofs that ``make check-mutants`` runs.
+  out of its 900 s and decided nothing, and again with ``--timeout 10000``
+  (from 06:40 to 09:26, ``DONE (TIMEOUT, rc=8)``), so the top's mutant 15
+  stays unproved and is not among the proofs that ``make check-mutants``
+  runs.
 * Three gcell edges at the top and one in the partition are one track over
   the adjusted capacity, with free tracks.

@@ -21,16 +21,16 @@ rsm_top,bench_mbist_cycles,40974
 rsm_top,bench_workload_events,19389
 rsm_top,bench_workload_hit_beats,28527
 rsm_top,bench_workload_hits,176551
-rsm_top,cell_area_um2,10153.4
+rsm_top,cell_area_um2,10650.5
 rsm_top,core_area_um2,237512
 rsm_top,die_area_um2,241808
 rsm_top,excepted_endpoints,2184
 rsm_top,exceptions,24
-rsm_top,hold_slack_ns,0.007643
+rsm_top,hold_slack_ns,0.011336
 rsm_top,max_delays_ns,12.1429
 rsm_top,period_ns,0.7143
-rsm_top,power_mw,572.557
-rsm_top,setup_slack_ns,0.011561
-rsm_top,synth_cells,54129
-rsm_top,timed_endpoints,128164
-rsm_top,wire_length_um,815811
+rsm_top,power_mw,573.817
+rsm_top,setup_slack_ns,0.009918
+rsm_top,synth_cells,54676
+rsm_top,timed_endpoints,128676
+rsm_top,wire_length_um,832003
