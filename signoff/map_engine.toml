@@ -34,10 +34,10 @@ sdc  = ["constraints/map_engine/mbist.sdc"]
 # Port budgets
 # -----------------------------------------------------------------------------
 
-# Scan chains at 200 MHz: the tester's 2.5 ns and the spine ahead of scan_in,
-# the falling-edge lockup latch behind scan_out
+# Scan chains and scan enable at 200 MHz: the tester's 2.5 ns and the spine
+# ahead of scan_in and scan_en, the falling-edge lockup latch behind scan_out
 [[timing.port]]
-name     = ["scan_in*"]
+name     = ["scan_in*", "scan_en"]
 modes    = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 

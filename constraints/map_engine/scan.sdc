@@ -20,10 +20,11 @@ source [file join $here derate.sdc]
 # -----------------------------------------------------------------------------
 
 # Scan holds test_mode high, so clock gates are open and the memory wrappers
-# are bypassed. scan_en is 1 while the chains shift and 0 at capture, as the
-# mode's own file sets it.
+# are bypassed. scan_en is not held: it is timed as a tester input below, so
+# that its tree to every SE pin settles between the last shift edge and the
+# capture edge, and the shift and capture paths are both timed in each scan
+# mode.
 set_case_analysis 1             [get_ports test_mode]
-set_case_analysis $scan_enable  [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Ports on clk
@@ -39,14 +40,15 @@ set_input_delay  {*}$outside -min   0 [concat $hit_inputs $dec_inputs $control_i
 set_output_delay {*}$outside -max 300 [concat $hit_outputs $dec_outputs $control_outputs]
 set_output_delay {*}$outside -min   0 [concat $hit_outputs $dec_outputs $control_outputs]
 
-# Scan chains
-# A chain enters from the top's scan_in port, where the tester takes 2.5 ns,
-# and crosses up to 500 ps of spine, so scan_in arrives at 3.0 ns. A chain
-# leaves through a lockup latch that opens on the falling edge at 2.5 ns, and
-# the top's chain-end register captures on the next rising edge, so scan_out
-# keeps 3.0 ns inside and leaves 2.0 ns to the top.
-set_input_delay  {*}$outside -max 3000 $chain_inputs
-set_input_delay  {*}$outside -min    0 $chain_inputs
+# Scan chains and scan enable
+# A chain and scan_en enter from the top's ports, where the tester takes
+# 2.5 ns, and cross up to 500 ps of spine, so scan_in and scan_en arrive at
+# 3.0 ns. A chain leaves through a lockup latch that opens on the falling
+# edge at 2.5 ns, and the top's chain-end register captures on the next
+# rising edge, so scan_out keeps 3.0 ns inside and leaves 2.0 ns to the top.
+set scan_inputs [concat $chain_inputs [get_ports scan_en]]
+set_input_delay  {*}$outside -max 3000 $scan_inputs
+set_input_delay  {*}$outside -min    0 $scan_inputs
 set_output_delay {*}$outside -max 2000 $chain_outputs
 set_output_delay {*}$outside -min    0 $chain_outputs
 
