@@ -22,6 +22,8 @@ module index_lookup #(
   input  logic [1:0]        entry_gen,
   input  logic              entry_post_valid,
   input  logic [1:0]        entry_post_cmd,
+  input  logic              entry_then_valid,
+  input  logic              entry_then_close,
   output logic [5:0]        seed_count,
 
   // directory macros
@@ -56,6 +58,7 @@ module index_lookup #(
   output logic              busy
 );
 
+  localparam logic [1:0] CMD_EVAL  = 2'b10;
   localparam logic [1:0] CMD_CLOSE = 2'b11;
 
   typedef struct packed {
@@ -70,6 +73,8 @@ module index_lookup #(
     logic [1:0]  gen;
     logic        post_valid;
     logic [1:0]  post_cmd;
+    logic        then_valid;
+    logic        then_close;
   } seed_entry_t;
 
   typedef struct packed {
@@ -87,6 +92,8 @@ module index_lookup #(
     logic [1:0]  gen;
     logic        post_valid;
     logic [1:0]  post_cmd;
+    logic        then_valid;
+    logic        then_close;
   } range_entry_t;
 
   // ---------------------------------------------------------------------------
@@ -111,6 +118,8 @@ module index_lookup #(
     seed_in.gen        = entry_gen;
     seed_in.post_valid = entry_post_valid;
     seed_in.post_cmd   = entry_post_cmd;
+    seed_in.then_valid = entry_then_valid;
+    seed_in.then_close = entry_then_close;
   end
 
   always_ff @(posedge clk) begin
@@ -155,6 +164,8 @@ module index_lookup #(
   logic [1:0]  d2_gen;
   logic        d2_post_valid;
   logic [1:0]  d2_post_cmd;
+  logic        d2_then_valid;
+  logic        d2_then_close;
   logic [13:0] d2_start;
   logic [14:0] d2_count;
   // bits 38:29 of a directory entry are zero
@@ -193,6 +204,8 @@ module index_lookup #(
     d2_gen        <= d1_entry.gen;
     d2_post_valid <= d1_entry.post_valid;
     d2_post_cmd   <= d1_entry.post_cmd;
+    d2_then_valid <= d1_entry.then_valid;
+    d2_then_close <= d1_entry.then_close;
     d2_start <= dir_word[13:0];
     d2_count <= dir_word[28:14];
   end
@@ -223,10 +236,12 @@ module index_lookup #(
     range_in.gen        = d2_gen;
     range_in.post_valid = d2_post_valid;
     range_in.post_cmd   = d2_post_cmd;
+    range_in.then_valid = d2_then_valid;
+    range_in.then_close = d2_then_close;
   end
 
   // a seed of an empty bucket with no command leaves nothing to issue
-  assign range_push = d2_valid & (d2_pre_valid | range_in.has_rows | d2_post_valid);
+  assign range_push = d2_valid & (d2_pre_valid | range_in.has_rows | d2_post_valid | d2_then_valid);
 
   // ---------------------------------------------------------------------------
   // Range queue, entry 0 is the head
@@ -278,15 +293,18 @@ module index_lookup #(
 
   // ---------------------------------------------------------------------------
   // Issue: close of the old slot, one row a cycle, then the slot's command
+  // and, after a start's open, the close or evaluate that the start made due
   // ---------------------------------------------------------------------------
   logic [3:0][2:0] reserved;
   logic            credit_ok;
   logic            issue;
   logic [1:0]      phase;
+  logic            post_sent;
   logic [10:0]     row_q;
   logic            do_pre;
   logic            do_row;
   logic            do_post;
+  logic            do_then;
   logic [10:0]     row;
   logic            last_row;
   logic            first_row;
@@ -297,12 +315,15 @@ module index_lookup #(
   // phase 0 fresh entry, 1 close sent, 2 rows running, 3 rows done
   assign do_pre    = head.pre_valid && (phase == 2'd0);
   assign do_row    = ~do_pre && head.has_rows && (phase != 2'd3);
-  assign do_post   = ~do_pre & ~do_row & head.post_valid;
+  assign do_post   = ~do_pre & ~do_row & head.post_valid & ~post_sent;
+  assign do_then   = ~do_pre & ~do_row & head.then_valid & (post_sent | ~head.post_valid);
   assign first_row = phase != 2'd2;
   assign row       = first_row ? head.first_row : row_q;
   assign last_row  = row == head.last_row;
 
-  assign range_pop = issue & ((do_pre & ~head.has_rows & ~head.post_valid) | (do_row & last_row & ~head.post_valid) | do_post);
+  assign range_pop = issue & ((do_pre & ~head.has_rows & ~head.post_valid & ~head.then_valid)
+                              | (do_row & last_row & ~head.post_valid & ~head.then_valid)
+                              | (do_post & ~head.then_valid) | do_then);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,6 +334,16 @@ module index_lookup #(
       phase <= 2'd1;
     end else if (issue & do_row) begin
       phase <= last_row ? 2'd3 : 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      post_sent <= 1'b0;
+    end else if (range_pop) begin
+      post_sent <= 1'b0;
+    end else if (issue & do_post) begin
+      post_sent <= 1'b1;
     end
   end
 
@@ -370,7 +401,7 @@ module index_lookup #(
 
   always_ff @(posedge clk) begin
     p1_is_cmd <= ~do_row;
-    p1_cmd    <= do_pre ? CMD_CLOSE : head.post_cmd;
+    p1_cmd    <= do_pre ? CMD_CLOSE : (do_then ? (head.then_close ? CMD_CLOSE : CMD_EVAL) : head.post_cmd);
     p1_group  <= head.group;
     p1_slot   <= do_pre ? head.pre_slot : head.slot;
     p1_gen    <= do_pre ? head.pre_gen : head.gen;

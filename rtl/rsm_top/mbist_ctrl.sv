@@ -68,14 +68,16 @@ module mbist_ctrl (
   // Each acknowledge follows its request, also in reset, so a request that
   // is high across a core reset is absorbed and never starts a run. The
   // start request is four-phase and acts on its rising edge; the status
-  // request is two-phase and acts on either edge.
+  // request is two-phase and acts on either edge. The status event loads
+  // the TAP copy in reset too, since the copy changes only through its
+  // handshake.
   always_ff @(posedge clk) begin
     tap_start_ack  <= start_req_sync;
     tap_status_ack <= status_req_sync;
   end
 
   assign tap_start_event  = rst_n & start_req_sync & ~tap_start_ack;
-  assign tap_status_event = rst_n & (status_req_sync ^ tap_status_ack);
+  assign tap_status_event = status_req_sync ^ tap_status_ack;
 
   // ---------------------------------------------------------------------------
   // Start
@@ -265,14 +267,18 @@ module mbist_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_fail_copy <= 82'd0;
-      tap_copy      <= 88'd0;
-    end else begin
-      if (axi_copy_load) begin
-        axi_fail_copy <= fail_map;
-      end
-      if (tap_status_event) begin
-        tap_copy <= {fail_map, fail, done, run};
-      end
+    end else if (axi_copy_load) begin
+      axi_fail_copy <= fail_map;
+    end
+  end
+
+  // The TAP reads its copy at Capture-DR once the synchronized acknowledge
+  // equals the request, whatever the core reset does, so the copy changes
+  // only when a status request is answered: a core reset leaves it as it is,
+  // and a request answered in reset copies the result as the reset leaves it.
+  always_ff @(posedge clk) begin
+    if (tap_status_event) begin
+      tap_copy <= {fail_map, fail, done, run};
     end
   end
 

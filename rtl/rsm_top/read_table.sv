@@ -39,6 +39,8 @@ module read_table (
   output logic [1:0]  check_old_gen,
   input  logic        close_valid,
   input  logic [5:0]  close_index,
+  input  logic        close_old_valid,
+  input  logic [5:0]  close_old_index,
 
   // decision lookup and free
   input  logic [5:0]  dec_index,
@@ -208,6 +210,8 @@ module read_table (
   // ---------------------------------------------------------------------------
   // Slot writes: a decision frees, the hasher closes, a start allocates
   // ---------------------------------------------------------------------------
+  // The hasher closes a slot at its event limit and, for a start, the
+  // channel's old slot, both in one cycle when a start closes both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_state <= '0;
@@ -216,7 +220,8 @@ module read_table (
       for (int i = 0; i < 64; i++) begin
         if (free_valid && (free_index == 6'(i))) begin
           slot_state[i] <= FREE;
-        end else if (close_valid && (close_index == 6'(i)) && (slot_state[i] == OPEN)) begin
+        end else if (((close_valid && (close_index == 6'(i))) || (close_old_valid && (close_old_index == 6'(i))))
+                     && (slot_state[i] == OPEN)) begin
           slot_state[i] <= CLOSING;
         end else if (alloc && (alloc_index == 6'(i))) begin
           slot_state[i] <= OPEN;

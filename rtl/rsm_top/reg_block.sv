@@ -229,6 +229,12 @@ module reg_block (
   // registers are sampled directly at the next clk edge and the answer is
   // back by the next axi_clk edge. The hand-over registers follow the AXI
   // reset, so a core reset alone leaves the front end answering.
+  //
+  // The synchronized AXI reset falls between edges, so the request toggle
+  // (cleared on axi_clk edges) and the acknowledge toggle (on clk edges) can
+  // differ for a clk cycle while it is asserted. The acknowledge therefore
+  // follows the request in reset as at any other time, and no register of
+  // the core acts on a request while the AXI reset is asserted.
   logic       req_pending;
   logic [9:0] word;
   logic       write_go;
@@ -239,15 +245,20 @@ module reg_block (
 
   assign req_pending = req_toggle != ack_toggle;
   assign word        = req_word;
-  assign write_go    = req_pending & req_write & rst_n & req_full;
-  assign read_go     = req_pending & ~req_write;
+  assign write_go    = req_pending & req_write & rst_n & req_full & axi_rst_n;
+  assign read_go     = req_pending & ~req_write & axi_rst_n;
 
   always_ff @(posedge clk) begin
+    ack_toggle <= req_toggle;
+  end
+
+  // A write offered during a core reset is remembered until the reset ends.
+  // While the core is out of reset this register is 0 after every edge, so
+  // the AXI reset clears only what a write during a core reset left.
+  always_ff @(posedge clk) begin
     if (!axi_rst_n) begin
-      ack_toggle          <= 1'b0;
       pending_reset_error <= 1'b0;
     end else begin
-      ack_toggle <= req_toggle;
       if (req_pending & req_write & ~rst_n) begin
         pending_reset_error <= 1'b1;
       end else if (rst_n) begin

@@ -182,6 +182,8 @@ module rsm_top (
   logic [1:0]  check_old_gen;
   logic        close_valid;
   logic [5:0]  close_index;
+  logic        close_old_valid;
+  logic [5:0]  close_old_index;
   logic [5:0]  dec_index;
   logic        dec_busy;
   logic [1:0]  dec_gen;
@@ -224,6 +226,8 @@ module rsm_top (
     .check_old_gen   (check_old_gen),
     .close_valid     (close_valid),
     .close_index     (close_index),
+    .close_old_valid (close_old_valid),
+    .close_old_index (close_old_index),
     .dec_index       (dec_index),
     .dec_busy        (dec_busy),
     .dec_gen         (dec_gen),
@@ -252,6 +256,8 @@ module rsm_top (
   logic [1:0]  entry_gen;
   logic        entry_post_valid;
   logic [1:0]  entry_post_cmd;
+  logic        entry_then_valid;
+  logic        entry_then_close;
   logic [15:0] no_slot_read_id;
   logic [8:0]  no_slot_channel;
   logic        hasher_busy;
@@ -282,6 +288,8 @@ module rsm_top (
     .check_old_gen    (check_old_gen),
     .close_valid      (close_valid),
     .close_index      (close_index),
+    .close_old_valid  (close_old_valid),
+    .close_old_index  (close_old_index),
     .no_slot_valid    (no_slot_valid),
     .no_slot_read_id  (no_slot_read_id),
     .no_slot_channel  (no_slot_channel),
@@ -298,6 +306,8 @@ module rsm_top (
     .entry_gen        (entry_gen),
     .entry_post_valid (entry_post_valid),
     .entry_post_cmd   (entry_post_cmd),
+    .entry_then_valid (entry_then_valid),
+    .entry_then_close (entry_then_close),
     .busy             (hasher_busy)
   );
 
@@ -340,6 +350,8 @@ module rsm_top (
     .entry_gen        (entry_gen),
     .entry_post_valid (entry_post_valid),
     .entry_post_cmd   (entry_post_cmd),
+    .entry_then_valid (entry_then_valid),
+    .entry_then_close (entry_then_close),
     .seed_count       (seed_count),
     .dir_ce           (lookup_dir_ce),
     .dir_addr         (lookup_dir_addr),

@@ -32,6 +32,8 @@ module seed_hasher (
   input  logic [1:0]  check_old_gen,
   output logic        close_valid,
   output logic [5:0]  close_index,
+  output logic        close_old_valid,
+  output logic [5:0]  close_old_index,
 
   // no-slot decision and drop count
   output logic        no_slot_valid,
@@ -52,6 +54,8 @@ module seed_hasher (
   output logic [1:0]  entry_gen,
   output logic        entry_post_valid,
   output logic [1:0]  entry_post_cmd,
+  output logic        entry_then_valid,
+  output logic        entry_then_close,
 
   output logic        busy
 );
@@ -99,8 +103,10 @@ module seed_hasher (
   logic [35:0] new_codes;
   logic [10:0] new_since;
 
+  // A start is the read's first event, so its count and its events since
+  // the start are 1, and it is judged for evaluate and close like any event.
   assign write_state = s4_valid & s4_has_slot;
-  assign eval_due    = ~s4_start && (eval_events != 11'd0) && (s4_since_plus >= eval_events);
+  assign eval_due    = (eval_events != 11'd0) && (s4_since_plus >= eval_events);
   assign new_codes   = {s4_codes[31:0], s4_code};
   assign new_since   = eval_due ? 11'd0 : s4_since_plus;
 
@@ -179,6 +185,9 @@ module seed_hasher (
   // ---------------------------------------------------------------------------
   // Stage 4: slot check, commands, close at the event limit
   // ---------------------------------------------------------------------------
+  // An event's entry carries its command after the seed. A start's entry
+  // carries the open of its slot there, and a close or evaluate that the
+  // start itself makes due follows the open as the entry's last command.
   logic slot_ok;
   logic event_ok;
   logic at_limit;
@@ -192,12 +201,15 @@ module seed_hasher (
   assign slot_ok   = check_open && (check_gen == s4_gen);
   assign event_ok  = s4_valid & s4_has_slot & slot_ok;
   assign at_limit  = s4_count_plus >= event_limit;
-  assign close_due = event_ok & ~s4_start & at_limit;
-  assign eval_fire = event_ok & ~s4_start & ~at_limit & eval_due;
+  assign close_due = event_ok & at_limit;
+  assign eval_fire = event_ok & ~at_limit & eval_due;
   assign pre_close = s4_valid & s4_old_valid & check_old_open & (check_old_gen == s4_old_gen);
 
-  assign close_valid = close_due | pre_close;
-  assign close_index = pre_close ? s4_old_index : s4_index;
+  // A start may close its channel's old slot and its own new slot at once.
+  assign close_valid     = close_due;
+  assign close_index     = s4_index;
+  assign close_old_valid = pre_close;
+  assign close_old_index = s4_old_index;
 
   logic        s5_event;
   logic        s5_start;
@@ -208,6 +220,8 @@ module seed_hasher (
   logic [1:0]  s5_gen;
   logic        s5_post;
   logic [1:0]  s5_post_cmd;
+  logic        s5_then;
+  logic        s5_then_close;
   logic [39:0] s5_codes;
   logic [10:0] s5_offset;
   logic [2:0]  s5_run;
@@ -217,12 +231,14 @@ module seed_hasher (
       s5_event      <= 1'b0;
       s5_pre        <= 1'b0;
       s5_post       <= 1'b0;
+      s5_then       <= 1'b0;
       no_slot_valid <= 1'b0;
       drop_event    <= 1'b0;
     end else begin
       s5_event      <= event_ok;
       s5_pre        <= pre_close;
       s5_post       <= close_due | eval_fire | (event_ok & s4_start);
+      s5_then       <= s4_start & (close_due | eval_fire);
       no_slot_valid <= s4_valid & s4_no_slot;
       drop_event    <= s4_valid & (s4_drop | (s4_has_slot & ~slot_ok & ~s4_start));
     end
@@ -235,6 +251,7 @@ module seed_hasher (
     s5_index        <= s4_index;
     s5_gen          <= s4_gen;
     s5_post_cmd     <= s4_start ? CMD_OPEN : (close_due ? CMD_CLOSE : CMD_EVAL);
+    s5_then_close   <= close_due;
     s5_codes        <= {s4_codes, s4_code};
     s5_offset       <= s4_offset;
     s5_run          <= s4_run;
@@ -303,6 +320,8 @@ module seed_hasher (
   logic [1:0]  s6_gen;
   logic        s6_post;
   logic [1:0]  s6_post_cmd;
+  logic        s6_then;
+  logic        s6_then_close;
   logic        s6_eligible;
   logic        s6_first;
   logic [23:0] s6_pick32_hash;
@@ -319,10 +338,12 @@ module seed_hasher (
       s6_event <= 1'b0;
       s6_pre   <= 1'b0;
       s6_post  <= 1'b0;
+      s6_then  <= 1'b0;
     end else begin
       s6_event <= s5_event;
       s6_pre   <= s5_pre;
       s6_post  <= s5_post;
+      s6_then  <= s5_then;
     end
   end
 
@@ -333,6 +354,7 @@ module seed_hasher (
     s6_index       <= s5_index;
     s6_gen         <= s5_gen;
     s6_post_cmd    <= s5_post_cmd;
+    s6_then_close  <= s5_then_close;
     s6_eligible    <= s5_offset >= 11'd8;
     s6_first       <= s5_offset == 11'd8;
     s6_pick32_hash <= pick32_hash;
@@ -357,6 +379,8 @@ module seed_hasher (
   logic [1:0]  s7_gen;
   logic        s7_post;
   logic [1:0]  s7_post_cmd;
+  logic        s7_then;
+  logic        s7_then_close;
   logic        s7_eligible;
   logic        s7_first;
   logic [11:0] s7_bucket;
@@ -373,10 +397,12 @@ module seed_hasher (
       s7_event <= 1'b0;
       s7_pre   <= 1'b0;
       s7_post  <= 1'b0;
+      s7_then  <= 1'b0;
     end else begin
       s7_event <= s6_event;
       s7_pre   <= s6_pre;
       s7_post  <= s6_post;
+      s7_then  <= s6_then;
     end
   end
 
@@ -386,7 +412,8 @@ module seed_hasher (
     s7_pre_gen  <= s6_pre_gen;
     s7_index    <= s6_index;
     s7_gen      <= s6_gen;
-    s7_post_cmd <= s6_post_cmd;
+    s7_post_cmd   <= s6_post_cmd;
+    s7_then_close <= s6_then_close;
     s7_eligible <= s6_eligible;
     s7_first    <= s6_first;
     s7_bucket   <= cur_newer  ? s6_pick10_hash[11:0] : s6_pick32_hash[11:0];
@@ -408,6 +435,8 @@ module seed_hasher (
   assign entry_gen        = s7_gen;
   assign entry_post_valid = s7_post;
   assign entry_post_cmd   = s7_post_cmd;
+  assign entry_then_valid = s7_then;
+  assign entry_then_close = s7_then_close;
   assign push             = s7_pre | entry_seed_valid | s7_post;
 
   assign busy = s4_valid | s5_event | s5_pre | s5_post | s6_event | s6_pre | s6_post | s7_event | s7_pre | s7_post;
