@@ -75,6 +75,8 @@ may route over it on M8 and M9 only along the power straps' free tracks.
 
 Scan has 72 chains. Chains 0 to 7 lie in the top and chains 8 to 71 run
 through the partitions, 16 each. Shift and capture run at 200 MHz from
-``scan_clk`` with ``test_mode`` at 1. Memory test runs March C- on all 82
+``scan_clk`` with ``test_mode`` at 1. The tester must hold ``trst_n`` low
+while it shifts and captures, because the TAP's status copy is in the chains
+and the TAP must not capture it then. Memory test runs March C- on all 82
 macros from the TAP or from AXI, and reports the failing macros in an 82-bit
 fail map.

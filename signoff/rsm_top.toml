@@ -108,17 +108,17 @@ scheme = "synchroniser"
 from   = ["u_mbist_ctrl.tap_start_ack", "u_mbist_ctrl.tap_status_ack"]
 reason = "four-phase acknowledge from clk to tck, each through a two-flop synchronizer"
 
-# Status copy for the TAP, outside the scan modes
+# Status copy for the TAP
 [[crossing]]
 scheme = "other"
 from   = ["u_mbist_ctrl.tap_copy"]
 modes  = ["shift", "capture"]
-reason = "no memory test runs and no status request is answered while scan_clk drives the core, so the copy is static in the scan modes"
+reason = "the copy is in the scan chains and changes at every scan_clk edge, and the tester holds trst_n low while it shifts and captures, so the TAP stays in Test-Logic-Reset and never captures it"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist_ctrl.tap_copy"]
-reason = "held copy of run number, done flag and fail map, loaded on clk by the synchronized status request and read on tck"
+reason = "held copy of run number, done flag and fail map, which no reset changes, loaded on clk only when the synchronized status request toggles, and captured on tck only once the synchronized acknowledge equals the request"
 
 # Scan inputs outside the scan modes
 [[crossing]]

@@ -22,10 +22,11 @@ source [file join $here derate.sdc]
 # Mode
 # -----------------------------------------------------------------------------
 
-# test_mode high selects scan_clk at both root multiplexers. scan_en is 1
-# while the chains shift and 0 at capture, as the mode's own file sets it.
-set_case_analysis 1             [get_ports test_mode]
-set_case_analysis $scan_enable  [get_ports scan_en]
+# test_mode high selects scan_clk at both root multiplexers. scan_en is not
+# held: it is timed below as a tester input, so that its trees to every SE
+# pin settle between the last shift edge and the capture edge, and the shift
+# and capture paths are both timed in each scan mode.
+set_case_analysis 1 [get_ports test_mode]
 
 # The tester stops the functional clocks while it shifts and captures, so they
 # are held low. That stops them at the multiplexers whatever gates synthesis
@@ -41,7 +42,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 # Every port that the tester drives or observes
-set tester_inputs  [concat $event_inputs $refill_inputs $dec_inputs $axi_inputs $chain_inputs]
+set tester_inputs  [concat $event_inputs $refill_inputs $dec_inputs $axi_inputs $chain_inputs [get_ports scan_en]]
 set tester_outputs [concat $event_outputs $refill_outputs $dec_outputs $axi_outputs $chain_outputs]
 set_input_delay  {*}$outside -max 2500 $tester_inputs
 set_input_delay  {*}$outside -min    0 $tester_inputs

@@ -9,12 +9,11 @@ set_input_delay  {*}$outside -max 10000 [get_ports {tms tdi}]
 set_input_delay  {*}$outside -min     0 [get_ports {tms tdi}]
 
 # TDO
-# TDO leaves a register on the falling edge of tck, and the tester samples it
-# at the next rising edge, half a period later. The 10 ns budget is counted
-# from the falling edge (-clock_fall), so the port must settle 10 ns before
-# the following fall, which is that sampling edge, and the path keeps its half
-# period. Counted from the rising edge, the budget would take the whole half
-# period and leave the path none.
+# TDO leaves a register on the falling edge of tck. The tester strobes it late
+# in the cycle and counts the 10 ns budget to the next falling edge
+# (-clock_fall), so the path keeps the other 10 ns of the period. Counted
+# from the rising edge, the budget would take the whole half period and leave
+# the path none.
 set_output_delay {*}$outside -clock_fall -max 10000 [get_ports tdo]
 set_output_delay {*}$outside -clock_fall -min     0 [get_ports tdo]
 
