@@ -59,9 +59,9 @@ top        8 ``fakeram7_256x256`` in the spine in two columns of four, the west 
 top        2 ``fakeram7_2048x39`` back to back in the north half of the spine, above the
            keep-out, less than 1 um apart, the west one with pins on its west edge and the east
            one on its east edge.
-top        Ports ``ev_*``, ``refill_*`` and the scan ports of chains 8 to 39 on the north edge,
-           every other signal port on the south edge, all within the spine, and the flow setting
-           ``north_ports`` names the same.
+top        Ports ``ev_*`` and ``refill_*`` on the north edge, every other signal port on the
+           south edge, all within the spine, and the flow setting ``north_ports`` names the
+           same.
 both       Flow settings route signals up to M6 in the partition and M7 at the top, clocks and
            pins no higher.
 both       Once the level is routed, no signal wire or via lands above M6 in the partition or

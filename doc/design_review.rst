@@ -119,7 +119,7 @@ The findings, their fixes and the tests that cover them are listed below.
        partition.
      - Serious
      - Chains 8 to 71 end in a rising-edge scan flip-flop of the top beside
-       their ``scan_out`` port, counted in the chain length.
+       the partition's ``scan_out`` pin, counted in the chain length.
      - Sign-off timing in mode ``shift`` at SS, and the shift simulation
        through every chain
    * - DR-09

@@ -503,10 +503,9 @@ the spine's outer gaps: they hold most of the spine's logic and every memory
 pin, and at the plain gap the global route ended with 40 to 62 gcell edges
 over capacity there (run record ``routing-overflow``). Event and refill
 ports enter at the spine's north end, so the quantizer, hasher and lookup are
-placed from north to south. The scan ports of chains 8 to 39, which run
-through the north partitions, also lie at the north end, so that each
-chain's last top flip-flop stands beside its ``scan_out`` port and near the
-partition that feeds it. Dispatch sits at mid-height between the four
+placed from north to south. Every scan port lies at the south end, and the
+last top flip-flop of each chain through a partition stands beside the
+partition's ``scan_out`` pin. Dispatch sits at mid-height between the four
 partition ports, with the launch and capture registers of each partition port
 in the placement strip beside the column that faces that partition.
 

@@ -20,8 +20,8 @@ records its inversion parity.
 
 The chains of both levels are listed below. Top chain 8 + 16\ *g* + *k* runs
 from its ``scan_in`` port through chain *k* of ``u_engine``\ *g* and ends in a
-chain-end flip-flop of the top beside its ``scan_out`` port (Jelep-RSM design
-review, DR-08).
+chain-end flip-flop of the top beside the partition's ``scan_out`` pin
+(Jelep-RSM design review, DR-08).
 
 =============== ========== ===================================== ================ ======================
 Level           Chains     Content                               Lockup latches   Chain-end flip-flops
@@ -46,10 +46,11 @@ section 7.1).
 =================
 
 The ports of a level's own chains lie on one edge (east for the partition,
-south for the top's chains 0 to 7). At the top, the ports of chains 8 to 39,
-which run through the north partitions, lie on the north edge and those of
-chains 40 to 71 on the south edge, each near the partitions that the chain
-runs through. The flops are cut across that edge into strips of equal count, one
+south for the top's chains 0 to 7). At the top, the ports of the chains 8 to
+71, which run through the partitions, also lie on the south edge, and each of
+these chains ends in a top flop beside the partition's ``scan_out`` pin, so
+the path from the partition's lockup latch stays short and the wire to the
+port has the whole cycle. The flops are cut across that edge into strips of equal count, one
 strip a chain, and the strips go to the chains in the order of their ports
 along the edge. Each strip is walked in an even number of lanes about 3 um
 wide, out from the port edge and back, so a chain starts and ends near its

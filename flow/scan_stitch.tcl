@@ -505,8 +505,10 @@ proc scan_read_description {master_name} {
 }
 
 # Each chain through a partition ends in a rising-edge scan flop of the top
-# beside its scan_out port, on the partition's clock. Its D reads the same
-# net as its SI, so it needs no tie.
+# beside the partition's scan_out pin, on the partition's clock. The path from
+# the partition's falling-edge lockup latch then stays short, and the wire to
+# the top's scan_out port gets the whole cycle. Its D reads the same net as
+# its SI, so it needs no tie.
 set through_chains [dict create]
 set descriptions   [dict create]
 foreach pair [lsort -integer -index 0 $through_ports] {
@@ -527,7 +529,7 @@ foreach pair [lsort -integer -index 0 $through_ports] {
   if {$clock_net eq "NULL" || $out_net eq "NULL"} {
     error "scan stitch: [$inst getName] chain $inner has no clock or scan_out net"
   }
-  lassign [scan_port_center scan_out\[$index\]] x y
+  lassign [scan_middle [[$inst findITerm scan_out\[$inner\]] getBBox]] x y
   set flop [scan_new_inst $chain_end_master scan_chain${index}_end $x $y]
   [$flop findITerm CLK] connect $clock_net
   [$flop findITerm SE]  connect $scan_enable_net

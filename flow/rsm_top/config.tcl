@@ -70,11 +70,9 @@ set clock_layers       M4-M7
 set pin_layer_h        M4
 set pin_layer_v        M5
 
-# Event stream and refill enter at the spine's north end, and so do the scan
-# chains 8 to 39, which run through the north partitions and end in a top
-# flop beside their scan_out port. All other ports leave at the spine's south
-# end. Patterns go by Tcl's string match.
-set north_ports        {ev_* refill_* {scan_*\[[89]\]} {scan_*\[[12][0-9]\]} {scan_*\[3[0-9]\]}}
+# Event stream and refill enter at the spine's north end. All other ports
+# leave at the spine's south end. Patterns go by Tcl's string match.
+set north_ports        {ev_* refill_*}
 
 # The spine lies between the west partitions' east edges and the east
 # partitions' west edges.

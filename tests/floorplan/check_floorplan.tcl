@@ -14,9 +14,8 @@ set channel_limit      12.0
 set monitor_size       40.0
 set monitor_layers     {M1 M2 M3 M4 M5 M6 M7}
 set top_layer          [dict create map_engine 6 rsm_top 7]
-# Event stream, refill and the chains through the north partitions (8 to
-# 39) on the north edge.
-set north_ports        {ev_* refill_* {scan_*\[[89]\]} {scan_*\[[12][0-9]\]} {scan_*\[3[0-9]\]}}
+# Event stream and refill on the north edge
+set north_ports        {ev_* refill_*}
 
 # Geometry compares within a thousandth of a micron, the database unit.
 set tolerance          0.001
@@ -502,7 +501,7 @@ proc check_top {} {
     }
   }
   verdict [expr {$ports > 0 && [llength $wrong] == 0 && [lsort $north_setting] eq [lsort $::north_ports]}] \
-    "$ports signal ports, event, refill and chains 8 to 39 on the north edge and the rest on the south edge within the spine, [llength $wrong] astray[listed $wrong]"
+    "$ports signal ports, event and refill on the north edge and the rest on the south edge within the spine, [llength $wrong] astray[listed $wrong]"
 }
 
 # -----------------------------------------------------------------------------
