@@ -45,12 +45,19 @@ below.
 Reset            Effect
 ================ ==================================================================================
 ``rst_n``        Core state, read table, seed path, loader, register values, MBIST state and every
-                 partition return to reset. The index-valid flag and map enable clear. Each
-                 partition then clears its 4,096 histogram rows (256 cycles). The AXI front end
-                 keeps answering: reads return data with OKAY, writes are refused with SLVERR
-                 while the core is in reset.
+                 partition return to reset, and map enable clears. The index macros keep their
+                 contents, and only ``index_valid`` clears. Each partition then clears its 4,096
+                 histogram rows (256 cycles). The AXI front end keeps answering. Reads return OKAY,
+                 and read data other than ``ID`` is not specified while the core is in reset.
+                 Writes are refused with SLVERR while the core is in reset, and a write offered
+                 from the first ``axi_clk`` edge after ``rst_n`` rises is made. The TAP copy of
+                 ``MBIST_STATUS`` has no reset and changes only when a TAP status request is
+                 answered. It keeps its value through the reset, and a request answered during or
+                 after the reset copies the result as it then stands, which the reset clears to
+                 run number 0, done 0 and no fail.
 ``axi_aresetn``  The AXI front end abandons the transfer in flight (no response is given for it).
-                 Every register keeps its value. No core state changes.
+                 An abandoned write may or may not have taken effect. Every register keeps its
+                 value. No core state changes.
 ``trst_n``       The TAP returns to Test-Logic-Reset and IR loads IDCODE. A pending TAP request to
                  the core is withdrawn before it is seen, and nothing in the core stops.
 ================ ==================================================================================
@@ -63,16 +70,16 @@ reset. The table gives the first rising edge of the port's clock, counted from
 the release of the reset port as above, at which the ready output is 1 and a
 transfer offered on that edge is accepted.
 
-===================================== ========= =========================================
-Ready output                          Clock     First accepting edge
-===================================== ========= =========================================
-``ev_ready``                          ``clk``   4
-``refill_ready``                      ``clk``   4
-``dec_valid`` may first rise          ``clk``   5
+===================================== =========== =========================================
+Ready output                          Clock       First accepting edge
+===================================== =========== =========================================
+``ev_ready``                          ``clk``     4
+``refill_ready``                      ``clk``     4
+``dec_valid`` may first rise          ``clk``     5
 ``axi_awready``, ``axi_wready``,      ``axi_clk`` 4
 ``axi_arready``
-partition ``hit_ready``               ``clk``   260 (4, then 256 clearing cycles)
-===================================== ========= =========================================
+partition ``hit_ready``               ``clk``     260 (4, then 256 clearing cycles)
+===================================== =========== =========================================
 
 A reset pulse of any width resets its domain, even one during which no clock
 edge occurs, because the reset synchronizers are cleared asynchronously. Ready
@@ -138,8 +145,8 @@ Port                   Dir   Width   Clock        Description
 ``scan_clk``           in    1                    tester clock
 ``test_mode``          in    1                    selects ``scan_clk`` at both clock roots
 ``scan_en``            in    1                    scan shift enable
-``scan_in``            in    72   ``scan_clk``    chain inputs (0 to 7 top, 8 to 71 partitions)
-``scan_out``           out   72   ``scan_clk``    chain outputs
+``scan_in``            in    72      ``scan_clk`` chain inputs (0 to 7 top, 8 to 71 partitions)
+``scan_out``           out   72      ``scan_clk`` chain outputs
 ====================== ===== ======= ============ ===========================================
 
 ``scan_out`` is tied low in the RTL. Chains are stitched after placement.
@@ -184,8 +191,9 @@ Bits      Field     Meaning
 ========= ========= ==============================================================
 
 Every valid word of one beat belongs to one read and carries the same slot and
-offset. A beat with no valid word is a command beat. Word 0 of a command beat is
-laid out as follows, and words 1 to 7 are zero.
+offset. Invalid words of a hit beat are ignored, whatever they hold. A beat
+with no valid word is a command beat. Word 0 of a command beat is laid out as
+follows, and words 1 to 7 are zero.
 
 ========= ========= ==============================================================
 Bits      Field     Meaning
@@ -242,9 +250,9 @@ Bits      Field         Meaning
 
 The quantizer gives each event a 4-bit code, the number of the 15 threshold
 registers whose value is at most the event's level. Each read slot keeps its
-last five codes and its event count, which starts at 0 on the start event and
-saturates at 2,047. The event offset of an event is the read's event count
-before the event (the start event has offset 0).
+last five codes and its event count, which is 1 after the start event (the
+read's first event) and saturates at 2,047. The event offset of an event is
+the read's event count before the event (the start event has offset 0).
 
 For an event at offset 5 or more, the k-mer is the last six codes, oldest in
 the most significant nibble (24 bits). Its hash is
@@ -326,16 +334,19 @@ generation, are dropped and counted.
 
 An evaluate or close command takes effect once the slot has no hit in flight.
 Beats of that slot that arrive meanwhile wait in a two-beat park buffer while
-other slots pass, and leave it in arrival order. At the command the chain of 4.6
-is found with the current watch list. The read is mapped when the chain reaches
-``chain_len``. A close command that does not map gives an unmapped decision.
+other slots pass, and leave it in arrival order. At the command the chain of
+4.6 is found with the current watch list. The read is mapped when the chain
+reaches ``chain_len``. A close command that does not map gives an unmapped
+decision. An evaluate that does not map gives no decision and updates the
+watch list. An open command that arrives behind a close of its slot waits with
+the slot's parked beats and is accepted after the close's decision.
 ``chain_len`` and ``drift`` must change only while no slot is open. A change
 while a read is open applies from some later command on, which is not
-specified. An
-evaluate that does not map gives no decision and updates the watch list.
+specified.
 
-``best_bin`` is the bin of the column holding the longest chain for a mapped
-read (the lowest column on a tie) and the rank-1 bin of the set otherwise (zero
+For a mapped read ``best_bin`` is the bin of the column holding the longest
+chain, the lowest such column on a tie. An empty column has chain 0 and gives
+bin zero. For any other read ``best_bin`` is the rank-1 bin of the set (zero
 for an empty set). A decision leaves only after the slot's 16 histogram rows,
 its set, its watch list and its log have been cleared. The open flag then
 clears, and the slot can be opened again at once.
@@ -348,27 +359,43 @@ The top has 16 slots for each channel group. Slot *s* of group *g* is partition
 (excluded from lookup, waiting for its decision). A slot's 2-bit generation
 rises by one at each allocation.
 
-=================================================== =========================================================
-Event                                               Action
-=================================================== =========================================================
-start, channel has an open slot                     close command to the old slot, which becomes closing;
-                                                    then as a start with no open slot
-start, no open slot, a free slot in the group       lowest free slot allocated, open command sent
-start, no free slot in the group                    no-slot decision for the read, event dropped
-not a start, channel has an open slot               event enters the seed path
-not a start, no open slot                           dropped and counted
-open slot reaches ``event_limit`` events            close command after the event's seed, slot closing
-open slot's event count a multiple of ``eval_events`` evaluate command after the event's seed
-=================================================== =========================================================
+The read table handles each event as listed below. The last two rows judge
+every event of an open slot, the start that opens it included.
+
+=========================================================================== ==============================================
+Event                                                                       Action
+=========================================================================== ==============================================
+start, channel has an open slot                                             close command to the old slot, which becomes
+                                                                            closing, then as a start with no open slot
+start, no open slot, a free slot in the group                               lowest free slot allocated, open command sent
+start, no free slot in the group                                            no-slot decision for the read, event dropped
+not a start, channel has an open slot                                       event enters the seed path
+not a start, no open slot                                                   dropped and counted
+event count at or above ``event_limit``                                     close command after the event's seed, slot
+                                                                            closing
+at least ``eval_events`` events since the read's start or its last evaluate evaluate command after the event's seed
+=========================================================================== ==============================================
+
+When both of the last two rows apply to one event, only the close is sent. A
+start is judged after its open. With ``event_limit`` 0 or 1 its read is
+therefore closed right after the start, and with ``eval_events`` 1 it is
+evaluated right after the start. The beats that one event sends leave in this
+order: the close of the channel's old slot, the hit beats of the event's seed,
+the event's command (open for a start, evaluate or close otherwise) and, for a
+start only, the close or evaluate that follows the open.
+
+While ``map_enable`` is 0, a start closes its channel's open slot as above and
+gets a no-slot decision, and every other event is dropped and counted. Open
+reads keep their state.
 
 A decision frees its slot only when its generation equals the slot's and the
 slot is open or closing. Every generation is 0 after a core reset, so the
 first allocation of a slot gives generation 1. ``EVAL_EVENTS`` at 0 sends no
 evaluate. Because ``EVENT_LIMIT`` is at most 2,047, every read is closed by
 the time its event count saturates. Decisions of different partitions leave
-the top in an order that is not specified; those of one partition leave in
-the order the partition gives them. Beats of a slot whose generation changed since its
-event entered the seed path are dropped at dispatch.
+the top in an order that is not specified, and those of one partition leave in
+the order the partition gives them. Beats of a slot whose generation changed
+since its event entered the seed path are dropped at dispatch.
 
 5 Index image and loader
 ========================
@@ -385,7 +412,9 @@ Beats       Content
 
 The loader writes only while armed. Writing ``LOAD_ARM`` with a count *n*
 (1 to 3,072) arms it for beats 0 to *n* - 1 of the image. Each accepted beat is
-written and counted, and the flag ``index_valid`` rises after the last one.
+written and counted, and the flag ``index_valid`` rises after the last one. A
+beat accepted after the ``LOAD_ARM`` write's response is written, and one
+accepted between the write's handshakes and its response may be dropped.
 Beats that arrive while the loader is not armed are accepted, dropped and
 counted. A core reset, an arming and an MBIST start clear ``index_valid``.
 
@@ -393,8 +422,11 @@ counted. A core reset, an arming and an MBIST start clear ``index_valid``.
 ===========
 
 The register block is reached over AXI4-Lite with 12-bit byte addresses and
-32-bit data. Unlisted addresses read 0 and return OKAY; writes to them return
-SLVERR. Refused writes set a bit in ``ERROR``.
+32-bit data. Address bits 1:0 are ignored. Every read returns OKAY, and
+unlisted addresses and write-only registers read 0. Refused writes, writes to
+read-only or unlisted addresses and writes with other strobes than 4'b1111
+return SLVERR. Only the refusals named in ``ERROR`` set a bit there. The
+registers are listed below.
 
 ======= ================ ===== ======================================================================
 Address Name             Type  Fields
@@ -402,23 +434,28 @@ Address Name             Type  Fields
 0x000   ``ID``           RO    32'h4A52_0100
 0x004   ``CONTROL``      RW    [0] map_enable: set refused unless ``index_valid`` and MBIST idle
 0x008   ``STATUS``       RO    [0] index_valid [1] loader armed [2] MBIST busy [3] seed path idle
-                               [4] histogram clearing done in all partitions [5] any slot open
+                               [4] histogram clearing done in all partitions
+                               [5] any slot open or closing
 0x00C   ``LOAD_ARM``     WO    [11:0] beat count; refused while map_enable, MBIST busy or the seed
-                               path is not idle
+                               path is not idle, or for a count of 0 or above 3,072
 0x010   ``LOAD_COUNT``   RO    [11:0] beats written since arming
 0x014   ``ERROR``        W1C   [0] arm refused [1] enable refused [2] MBIST start refused (AXI)
-                               [3] MBIST start refused (TAP) [4] write while core in reset
-0x020   ``EVAL_EVENTS``  RW    [10:0] events between evaluations, reset 64
-0x024   ``EVENT_LIMIT``  RW    [10:0] events before close, reset 2,000
+                               [3] MBIST start refused (TAP) [4] write while core in reset, set
+                               once the core reset ends
+0x020   ``EVAL_EVENTS``  RW    [10:0] evaluate at an event with at least this many events since
+                               the read's start or its last evaluate, reset 64
+0x024   ``EVENT_LIMIT``  RW    [10:0] close at an event count at or above this value, reset 2,000
 0x028   ``CHAIN_LEN``    RW    [4:0] chain length that maps a read, reset 6
 0x02C   ``DRIFT``        RW    [4:0] in-bin offset drift allowed in a chain, reset 2
 0x040   ``THRESH0``..    RW    [15:0] quantizer threshold *k* at 0x040 + 4*k*, *k* = 0 to 14,
 0x078   ``THRESH14``           reset 4,096 (*k* + 1)
-0x080   ``DROP_EVENTS``  RO    [31:0] events dropped for want of an open read
+0x080   ``DROP_EVENTS``  RO    [31:0] events other than starts dropped for want of an open read
 0x084   ``DROP_REFILL``  RO    [31:0] refill beats dropped while not armed
-0x088   ``NO_SLOT``      RO    [31:0] no-slot decisions
+0x088   ``NO_SLOT``      RO    [31:0] starts given a no-slot decision, which ``DROP_EVENTS`` does not
+                               count
 0x08C   ``DROP_BEATS``   RO    [31:0] hit beats dropped at dispatch for a stale generation
-0x100   ``MBIST_CTRL``   WO    [0] start; refused while busy, armed, mapping enabled or a slot open
+0x100   ``MBIST_CTRL``   WO    [0] start; refused while busy, armed, mapping enabled or a slot
+                               open or closing
 0x104   ``MBIST_STATUS`` RO    [0] busy [1] done [2] fail [7:4] run number; reading it loads the AXI
                                copy of the run number, done flag and fail map
 0x108   ``MBIST_FAIL0``  RO    AXI copy of fail map bits 31:0
@@ -436,14 +473,17 @@ partition *g* (histogram banks 0 to 15, then seed logs 0 and 1).
 March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) runs on all
 82 macros at once with data backgrounds of all zeros and all ones. A start from
 either side is refused while a run is busy, the loader is armed, mapping is
-enabled or any slot is open. Each accepted start increments the 4-bit run
-number. Memories read zero at the end of a passing run, and each partition
-clears its histograms again after the run.
+enabled or any slot is open or closing. Each accepted start increments the
+4-bit run number. Memories read zero at the end of a passing run, and each
+partition clears its histograms again after the run.
 
 8 TAP
 =====
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+The TAP follows the IEEE 1149.1 controller and protocol. Its 4-bit instruction
+register captures 0001, and it provides ``IDCODE`` and ``BYPASS``. It has no
+boundary-scan register and therefore no ``SAMPLE/PRELOAD`` or ``EXTEST``. The
+instructions are listed below.
 
 ========= ================ ==================================================================
 IR        Instruction      Data register
@@ -458,7 +498,12 @@ others    ``BYPASS``
 
 A start request crosses to ``clk`` through a four-phase request and
 acknowledge. A start refused by the core sets ``ERROR[3]`` and leaves the TAP
-copy unchanged.
+copy unchanged. A start requested before the previous start's handshake has
+returned is ignored and sets no ``ERROR`` bit. With ``tck`` at 50 MHz the
+handshake has returned by the sixth cycle of ``tck`` after the Update-DR that
+made the request. A second Update-DR 5 cycles after the first is therefore
+ignored, and one 7 cycles after is refused and sets ``ERROR[3]``, because the
+first run is then busy.
 
 The TAP copy is requested through a two-phase request and acknowledge: Update-IR
 that loads ``MBIST_STATUS``, and each Update-DR with ``MBIST_STATUS`` selected,
@@ -507,6 +552,11 @@ Port                    Dir   Width   Description
 histogram bank after the reset ends, and 1 from then on. It falls within three
 edges of an ``mbist_start`` pulse and rises again when the clearing after the
 run ends. The clearing of one slot's rows before a decision does not move it.
-``hit_ready`` is 0 whenever ``clear_done`` is 0, so no beat is accepted from a
-memory-test start until the clearing after the run ends. ``mbist_done`` falls
-within three edges of ``mbist_start`` and rises when the run ends.
+``hit_ready`` is 0 whenever ``clear_done`` is 0. ``mbist_start`` is given only
+while no slot is open, and ``hit_valid`` stays 0 from the pulse until
+``clear_done`` rises. The top keeps this rule through the interlock of
+section 7.
+
+``mbist_done`` falls within three edges of ``mbist_start`` and rises when the
+run ends. An ``mbist_start`` during the clearing after reset is taken, and
+``mbist_done`` then rises at most 5,384 edges after the pulse.
