@@ -44,10 +44,14 @@ insertion of the level's own registers at that corner.
 ``clk`` must come from the LPDDR5 controller's clock at 1.4 GHz, so that index
 refills cross no clock domain. ``axi_clk`` must be the chip clock generator's
 divide-by-two of the same clock, with rising edges aligned to ``clk`` at the
-block's pins. The block times the AXI interface as a synchronous single-cycle
-crossing, so any phase error between the two clocks at the pins counts against
-the 714 ps AXI budget. ``tck`` is asynchronous. ``scan_clk`` drives both clock
-trees when ``test_mode`` is 1.
+block's pins. The block is signed off with the rising edges of both clocks
+aligned at its pins and no allowance beyond the clock uncertainty. The AXI
+port budget is timed on ``axi_clk`` alone. A phase error between the two
+clocks moves only the register paths between the ``clk`` and ``axi_clk``
+domains, and the slack of those paths in the top's sign-off run,
+{{SS_CROSSING_PS}} ps at SS and {{FF_CROSSING_PS}} ps at FF, is the phase
+error that the chip may add. ``tck`` is asynchronous. ``scan_clk``
+drives both clock trees when ``test_mode`` is 1.
 
 3 Resets
 ========
