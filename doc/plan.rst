@@ -105,6 +105,14 @@ close commands travel the seed queue in order with the seeds, so each partition
 receives them in event order. ``ev_ready`` falls only when the seed queue or
 the decision FIFO is full, because the read table never waits for a slot.
 
+An event's seed-queue entry holds, in this order, a close of the channel's old
+slot, a seed and a command (open for a start, evaluate or close otherwise),
+each only when the event has one. A start is judged for close and evaluate
+like any other event, so its entry can also hold a second command, the close
+or evaluate that the start makes due, which the issue stage sends after the
+open. The read table takes the close of the old slot and the close of the
+start's own slot in the same cycle.
+
 The read table, loader and registers follow the Jelep-RSM interface datasheet,
 sections 4.8, 5 and 6.
 
@@ -311,12 +319,13 @@ it is done.
 would erase rows already written while the beat count still completes and sets
 ``index_valid``, and during mapping it would erase the histograms of open reads.
 A start is therefore refused while the loader is armed, mapping is enabled or a
-slot is open, and arming and map enable are refused while a run is busy.
+slot is open or closing, and arming and map enable are refused while a run is
+busy.
 
-**One decision per open.** A beat or command that reaches a slot after its
-decision (parked beats, a queued close or a beat still in the skid buffer)
-finds the open flag clear or another generation and is dropped, so it never
-adds votes to the next read of the slot.
+**One decision per open.** A beat or command of a read that reaches its slot
+after the read's decision (parked beats, a queued close or a beat still in the
+skid buffer) finds the open flag clear or another generation and is dropped,
+so it never adds votes to the next read of the slot.
 
 5 Memories
 ==========
@@ -422,6 +431,17 @@ Reset ports       each domain       asynchronous asserted at once, released thro
                                                  synchronizer per domain and per partition
 ================= ================= ============ =====================================================
 
+An AXI transfer crosses to ``clk`` as a request toggle on ``axi_clk`` and an
+acknowledge toggle on ``clk``. The acknowledge follows the request at every
+``clk`` edge, in the AXI reset too, and no core register acts on a request
+while the AXI reset is asserted, so an AXI reset alone never repeats a
+transfer.
+
+The TAP copy has no reset. It changes only when a status request is answered,
+and a request is answered in a core reset too. A core reset therefore leaves
+the copy as it is, and a request answered during or after the reset copies the
+result as it then stands (Jelep-RSM interface datasheet, section 1.1).
+
 6.4 Resets
 ----------
 
@@ -469,8 +489,9 @@ the directory finishes.
 ``mbist_ctrl`` runs the ten top macros and starts the four ``engine_mbist``
 sequencers with one ``mbist_start`` pulse. It is started from AXI or from the
 TAP, refuses a start while a run is busy, the loader is armed, mapping is
-enabled or a slot is open, and numbers every accepted run. Each side reads its
-own copy of the run number, done flag and fail map, loaded when it asks.
+enabled or a slot is open or closing, and numbers every accepted run. Each
+side reads its own copy of the run number, done flag and fail map, loaded when
+it asks.
 
 8 Floorplan
 ===========
@@ -842,4 +863,27 @@ Read table restart      the top bench's restart reads, which  a start that finds
                         start on its channel matched the old  until the hasher's close (interface
                         and the new slot, and the ORed codes  datasheet, section 4.8; run record
                         named a third slot                    ``read-table-restart``)
+AXI reset hand-over     a top bench case found by reasoning   the acknowledge toggle follows the request
+                        about resets, which fails: a          toggle at every ``clk`` edge, in the AXI
+                        synchronized AXI reset that fell in   reset too, and no core register acts on a
+                        the first half of an ``axi_clk``      request while the AXI reset is asserted
+                        period cleared the acknowledge toggle (interface datasheet, section 1.1, and
+                        while the request toggle stayed 1,    section 6.3)
+                        and the held request was performed a
+                        second time
+Start event commands    a top bench case found by reasoning   a start is judged for close and evaluate
+                        about start events, which fails: with like any event, with a count of 1 after
+                        ``EVENT_LIMIT`` 0 or 1 or             it, and its seed-queue entry carries the
+                        ``EVAL_EVENTS`` 1 a read got no close close or evaluate after the open. The read
+                        or evaluate after its start and       table takes the closes of the old slot and
+                        stayed open until its channel's next  of the start's own slot in one cycle
+                        event                                 (interface datasheet, section 4.8, and
+                                                              section 2.2)
+TAP copy in core reset  a top bench case found by reasoning   the TAP copy has no reset and changes only
+                        about resets, which fails: every      when a status request is answered, in a
+                        ``clk`` edge of a core reset cleared  core reset too (interface datasheet,
+                        the TAP copy whatever the handshake,  section 1.1, and section 6.3)
+                        and a Capture-DR near the reset's
+                        first edge could read a part-cleared
+                        copy
 ======================= ===================================== ==========================================
