@@ -185,6 +185,6 @@ The findings, their fixes and the tests that cover them are listed below.
        index valid.
      - Serious
      - A start is refused while the loader is armed, mapping is enabled or a
-       slot is open, and arming and map enable are refused while a run is
+       slot is open or closing, and arming and map enable are refused while a run is
        busy (interface datasheet, sections 6 and 7).
      - Top run ``interlocks``

@@ -10,8 +10,7 @@ Jelep-RSM takes quantized nanopore events on a 64-bit stream, maps each read
 against an indexed reference of 16,384 positions and returns one 64-bit
 decision for every read it accepts. Four mapping engines (``map_engine``) count
 diagonal votes. The top level (``rsm_top``) holds the seed path, the index, the
-register block, memory test and the TAP. Every figure in this document is exact
-and is the one that the testbenches check.
+register block, memory test and the TAP. Every figure in this document is exact.
 
 1 Clocks and resets
 ===================
@@ -457,7 +456,7 @@ Address Name             Type  Fields
 0x100   ``MBIST_CTRL``   WO    [0] start; refused while busy, armed, mapping enabled or a slot
                                open or closing
 0x104   ``MBIST_STATUS`` RO    [0] busy [1] done [2] fail [7:4] run number; reading it loads the AXI
-                               copy of the run number, done flag and fail map
+                               copy of the fail map
 0x108   ``MBIST_FAIL0``  RO    AXI copy of fail map bits 31:0
 0x10C   ``MBIST_FAIL1``  RO    AXI copy of fail map bits 63:32
 0x110   ``MBIST_FAIL2``  RO    AXI copy of fail map bits 81:64

@@ -1,5 +1,5 @@
 // =============================================================================
-// jtag_tap.sv : IEEE 1149.1 TAP with memory-test access
+// jtag_tap.sv : TAP controller with memory-test access
 // =============================================================================
 
 module jtag_tap (

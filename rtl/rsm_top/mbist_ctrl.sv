@@ -12,7 +12,7 @@ module mbist_ctrl (
   input  logic              map_enable,
   input  logic              any_slot_open,
 
-  // TAP requests, each a four-phase handshake
+  // TAP requests, start four-phase and status two-phase
   input  logic              tap_start_req,
   output logic              tap_start_ack,
   input  logic              tap_status_req,
