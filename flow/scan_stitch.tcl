@@ -67,8 +67,8 @@ proc scan_buffered_loads {net {inverted 0}} {
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
     set output [$inst findITerm Y]
-    if {[regexp {^(BUF|HB|CKBUF|INV)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      set flip [regexp {^INV} $master]
+    if {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set flip [regexp {^(INV|CKINV)} $master]
       lappend loads {*}[scan_buffered_loads [$output getNet] [expr {$inverted ^ $flip}]]
     } elseif {$inverted} {
       error "scan stitch: [$inst getName] reads net [$net getName] through an odd number of inverters"
