@@ -270,6 +270,7 @@ module rsm_top_tb;
   longint      decisions_seen      = 0;
   longint      no_slot_seen        = 0;
   longint      mapped_seen         = 0;
+  bit [63:0]   decision_of [bit [24:0]];
 
   // Every port is driven and sampled at the falling edge of clk. A transfer
   // seen there (valid and ready both 1) happens at the next rising edge.
@@ -305,6 +306,7 @@ module rsm_top_tb;
       decisions_seen++;
       if (dec_data[26:25] == 2'b10) no_slot_seen++;
       if (dec_data[26:25] == 2'b01) mapped_seen++;
+      decision_of[dec_data[24:0]] = dec_data;
       if (dec_data[63:52] != 0 || dec_data[26:25] == 2'b11) fail($sformatf("malformed decision %016h", dec_data));
       if (!model.check_decision(dec_data)) fail(model.message);
       model.message = "";
@@ -637,6 +639,15 @@ module rsm_top_tb;
     end
   endtask
 
+  task automatic read_rules(int eval_events, int event_limit, int chain_len);
+    reg_write(REG_EVAL_EVENTS, eval_events);
+    reg_write(REG_EVENT_LIMIT, event_limit);
+    reg_write(REG_CHAIN_LEN,   chain_len);
+    model.eval_events = eval_events;
+    model.event_limit = event_limit;
+    model.chain_len   = chain_len;
+  endtask
+
   task automatic map_enable(bit enable);
     reg_write(REG_CONTROL, {31'b0, enable});
     reg_expect(REG_CONTROL, {31'b0, enable}, 32'h1);
@@ -666,6 +677,8 @@ module rsm_top_tb;
   int           tap_completed = 0;
   realtime      tap_capture_time;
   event         tap_select_dr;
+  event         tap_raw_edge;
+  int           tap_raw_edges = 0;
 
   task automatic tap_cycle(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
@@ -708,7 +721,11 @@ module rsm_top_tb;
         tap_cycle(0, 0, unused);
       end
       default: begin
-        for (int i = 0; i < request.length; i++) tap_cycle(request.tms_bits[i], request.tdi_bits[i], result[i]);
+        for (int i = 0; i < request.length; i++) begin
+          tap_cycle(request.tms_bits[i], request.tdi_bits[i], result[i]);
+          tap_raw_edges = i + 1;
+          -> tap_raw_edge;
+        end
       end
     endcase
   endtask
@@ -793,6 +810,50 @@ module rsm_top_tb;
     tap_dr(88, '0, out);
     status = out[87:0];
   endtask
+
+  // Raw TAP paths, built cycle by cycle
+  typedef struct {
+    int         length;
+    bit [127:0] tms_bits;
+    bit [127:0] tdi_bits;
+  } tap_path_t;
+
+  function automatic void path_cycle(inout tap_path_t path, input bit tms_value, input bit tdi_value = 0);
+    if (path.length >= 128) begin
+      fail("raw TAP path longer than 128 cycles");
+      return;
+    end
+    path.tms_bits[path.length] = tms_value;
+    path.tdi_bits[path.length] = tdi_value;
+    path.length++;
+  endfunction
+
+  // From Run-Test/Idle or an Update state to Update-IR
+  function automatic void path_ir(inout tap_path_t path, input bit [3:0] instruction);
+    path_cycle(path, 1);
+    path_cycle(path, 1);
+    path_cycle(path, 0);
+    path_cycle(path, 0);
+    for (int i = 0; i < 4; i++) path_cycle(path, i == 3, instruction[i]);
+    path_cycle(path, 1);
+  endfunction
+
+  // From Run-Test/Idle or an Update state to Update-DR. The result is the
+  // cycle whose TDO sample holds bit 0 of the captured register.
+  function automatic int path_dr(inout tap_path_t path, input int length);
+    int first;
+    path_cycle(path, 1);
+    path_cycle(path, 0);
+    path_cycle(path, 0);
+    first = path.length;
+    for (int i = 0; i < length; i++) path_cycle(path, i == length - 1);
+    path_cycle(path, 1);
+    return first;
+  endfunction
+
+  function automatic void path_idle(inout tap_path_t path, input int count);
+    repeat (count) path_cycle(path, 0);
+  endfunction
 
   // TDO may change only on a falling edge of TCK
   realtime tck_fall_time = 0;
@@ -974,6 +1035,36 @@ module rsm_top_tb;
     words = {};
     foreach (codes[i]) words.push_back(event_word(level_for_code(codes[i]), channel, i == 0, read_id));
   endfunction
+
+  // A read of its start event alone
+  function automatic int start_only(int channel);
+    int read_id = next_read_id;
+    next_read_id++;
+    ev_queue.push_back(event_word($urandom_range(0, 65535), channel, 1, read_id));
+    return read_id;
+  endfunction
+
+  // A read without hits decides with an empty set and watch list, so its
+  // bin, count and chain are all zero
+  task automatic expect_hitless_decision(int channel, int read_id, int verdict, bit by_close, int limit, string what);
+    bit [24:0] key    = {9'(channel), 16'(read_id)};
+    int        waited = 0;
+    bit [63:0] word;
+    while (!decision_of.exists(key) && waited < limit) begin
+      step();
+      waited++;
+    end
+    if (!decision_of.exists(key)) begin
+      fail($sformatf("no decision for %s (read %0d, channel %0d) within %0d cycles", what, read_id, channel, limit));
+      return;
+    end
+    word = decision_of[key];
+    expect_equal($sformatf("verdict for %s", what), word[26:25], verdict);
+    expect_equal($sformatf("best_bin for %s", what), word[37:27], 0);
+    expect_equal($sformatf("best_count for %s", what), word[45:38], 0);
+    expect_equal($sformatf("chain for %s", what), word[50:46], 0);
+    expect_equal($sformatf("by_close for %s", what), word[51], by_close);
+  endtask
 
   // Random interleaving of per-channel event lists into the stream
   bit [63:0] plan [int][$];
@@ -1190,6 +1281,53 @@ module rsm_top_tb;
       wait_status(STATUS_CLEAR_DONE, 1, 50, $sformatf("histogram clearing after run %0d", run_number));
     end
 
+    // Core reset after the status handshake returns and before Capture-DR.
+    // The TAP copy keeps the fourth run's result, and only the next request
+    // sees the cleared one.
+    begin
+      tap_path_t  path;
+      bit [127:0] tdo_bits;
+      bit [127:0] out;
+      int         first;
+      int         release_edges;
+      bit         faulty = $test$plusargs("directory_faults");
+      bit [87:0]  fourth = {faulty ? 82'b11 : 82'b0, faulty, 1'b1, 4'd4};
+
+      path = '{0, '0, '0};
+      path_ir(path, IR_MBIST_STATUS);
+      path_idle(path, 1);
+      first = path_dr(path, 88);
+      path_idle(path, 1);
+      fork
+        begin
+          // Raw cycle first - 2 enters Capture-DR, cycle first - 1 captures
+          do @(tap_raw_edge); while (tap_raw_edges != first - 1);
+          #2;
+          core_reset_assert();
+          step(10);
+          core_reset_release();
+          release_edges = tap_raw_edges;
+        end
+        tap_raw_read(path.length, path.tms_bits, path.tdi_bits, tdo_bits);
+      join
+      if (release_edges != first - 1) fail("core reset pulse did not end inside Capture-DR");
+      if (tdo_bits[first +: 88] != fourth) begin
+        fail($sformatf("TAP status with a core reset before Capture-DR reads %022h, not the fourth run's %022h",
+                       tdo_bits[first +: 88], fourth));
+      end
+      wait_status(STATUS_CLEAR_DONE, 1, 50, "histogram clearing after the core reset");
+
+      // Requested at the scan's Update-DR, then at Update-IR
+      tap_dr(88, '0, out);
+      if (out[87:0] != 0) fail($sformatf("TAP status requested at Update-DR after the core reset reads %022h", out[87:0]));
+      tap_mbist_status(status);
+      if (status != 0) fail($sformatf("TAP status requested at Update-IR after the core reset reads %022h", status));
+      reg_expect(REG_MBIST_STATUS, 0);
+      reg_expect(REG_MBIST_FAIL0, 0);
+      reg_expect(REG_MBIST_FAIL1, 0);
+      reg_expect(REG_MBIST_FAIL2, 0);
+    end
+
     // A passing run leaves zero memories, so the directory gives no hits
     configure(16, 40, 6, 2, 0);
     revalidate(IMAGE_A);
@@ -1332,6 +1470,57 @@ module rsm_top_tb;
     expect_equal("model dropped events", model.drop_events, 4);
     reg_expect(REG_NO_SLOT, 0);
     reg_expect(REG_DROP_BEATS, 0);
+
+    // Start event alone at event limits 1 and 0: closed after the start
+    begin
+      int read_id;
+      read_rules(0, 1, 4);
+      read_id = start_only(5);
+      expect_hitless_decision(5, read_id, VERDICT_UNMAPPED, 1, 1000, "a lone start at event limit 1");
+      step(20);
+      reg_expect(REG_STATUS, 0, 32'h20);
+      read_rules(0, 0, 4);
+      read_id = start_only(6);
+      expect_hitless_decision(6, read_id, VERDICT_UNMAPPED, 1, 1000, "a lone start at event limit 0");
+      step(20);
+      reg_expect(REG_STATUS, 0, 32'h20);
+    end
+
+    // Twenty lone starts in group 1, 20 cycles apart, so that several are
+    // in flight at once and the later ones take slots freed by the closes
+    begin
+      int read_ids [20];
+      read_rules(0, 1, 4);
+      foreach (read_ids[r]) begin
+        read_ids[r] = start_only(130 + r);
+        step(20);
+      end
+      foreach (read_ids[r]) begin
+        expect_hitless_decision(130 + r, read_ids[r], VERDICT_UNMAPPED, 1, 1000, $sformatf("lone start %0d of group 1", r));
+      end
+      wait_decisions(2000);
+      expect_equal("no-slot decisions for lone starts", no_slot_seen, 0);
+      reg_expect(REG_NO_SLOT, 0);
+      step(20);
+      reg_expect(REG_STATUS, 0, 32'h20);
+    end
+
+    // Start event alone at EVAL_EVENTS 1 and CHAIN_LEN 0: evaluated and
+    // mapped after the start, then closed by the channel's next start
+    begin
+      int read_id;
+      read_rules(1, 100, 0);
+      read_id = start_only(300);
+      expect_hitless_decision(300, read_id, VERDICT_MAPPED, 0, 1000, "a lone start at EVAL_EVENTS 1");
+      step(40);
+      read_rules(1, 1, 0);
+      read_id = start_only(300);
+      expect_hitless_decision(300, read_id, VERDICT_MAPPED, 1, 1000, "a lone start at EVAL_EVENTS 1 and event limit 1");
+      wait_decisions(2000);
+      step(20);
+      reg_expect(REG_STATUS, 0, 32'h20);
+    end
+
     map_enable(0);
     clear_errors();
 
@@ -1504,6 +1693,30 @@ module rsm_top_tb;
     plan_release();
   endtask
 
+  // AXI reset with nothing in flight, from which transfers are counted
+  task automatic axi_reset_idle();
+    step();
+    axi_aresetn = 0;
+    step(4);
+    axi_aresetn = 1;
+    step(10);
+  endtask
+
+  // A 50 ps AXI reset pulse centred in the given sixteenth of an axi_clk
+  // period. Phases 0 to 7 fall before the clk edge in the middle.
+  task automatic axi_reset_pulse(int phase);
+    realtime edge_time;
+    realtime period;
+    @(posedge axi_clk);
+    edge_time = $realtime;
+    @(posedge axi_clk);
+    period = $realtime - edge_time;
+    #(period * (2 * phase + 1) / 32.0 - 0.025);
+    axi_aresetn = 0;
+    #0.05;
+    axi_aresetn = 1;
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit [1:0]  response;
@@ -1660,6 +1873,45 @@ module rsm_top_tb;
     map_enable(1);
     resets_traffic(4, 2);
     drain_and_finish_reads();
+    map_enable(0);
+
+    // -------------------------------------------------------------------------
+    // AXI reset alone after an odd number of transfers, at 16 phases
+    // -------------------------------------------------------------------------
+    // The armed loader makes the core refuse the TAP start, which sets
+    // ERROR[3] again after the write that cleared it, the last transfer
+    for (int phase = 0; phase < 16; phase++) begin
+      axi_reset_idle();
+      reg_write(REG_LOAD_ARM, 2);
+      model.arm(2);
+      reg_read(REG_STATUS, data);
+      if (!data[STATUS_ARMED]) fail("loader not armed ahead of the refused TAP start");
+      reg_write(REG_ERROR, 32'h8);
+      tap_mbist_start();
+      step(1000);
+      axi_reset_pulse(phase);
+      step(60);
+      reg_read(REG_ERROR, data);
+      expect_equal($sformatf("ERROR after an AXI reset at phase %0d of 16, its clearing write last", phase), data[4:0], 5'h8);
+    end
+
+    // LOAD_ARM the only transfer, then the load finished
+    for (int phase = 0; phase < 16; phase++) begin
+      axi_reset_idle();
+      reg_write(REG_LOAD_ARM, 2);
+      model.arm(2);
+      refill_queue.push_back(image[IMAGE_A][0]);
+      refill_queue.push_back(image[IMAGE_A][1]);
+      wait_refill_sent();
+      step(8);
+      axi_reset_pulse(phase);
+      step(60);
+      reg_read(REG_STATUS, data);
+      expect_equal($sformatf("STATUS[1:0] after an AXI reset at phase %0d of 16, LOAD_ARM last", phase),
+                   data[1:0], 2'b01);
+    end
+    reg_expect(REG_LOAD_COUNT, 2);
+    reg_expect(REG_MBIST_STATUS, 0, 32'hF7);
   endtask
 
   // ===========================================================================
@@ -1802,50 +2054,6 @@ module rsm_top_tb;
     model.memory_test_passed();
     wait_status(STATUS_CLEAR_DONE, 1, 50, "histogram clearing after the memory test");
   endtask
-
-  // Raw TAP paths, built cycle by cycle
-  typedef struct {
-    int         length;
-    bit [127:0] tms_bits;
-    bit [127:0] tdi_bits;
-  } tap_path_t;
-
-  function automatic void path_cycle(inout tap_path_t path, input bit tms_value, input bit tdi_value = 0);
-    if (path.length >= 128) begin
-      fail("raw TAP path longer than 128 cycles");
-      return;
-    end
-    path.tms_bits[path.length] = tms_value;
-    path.tdi_bits[path.length] = tdi_value;
-    path.length++;
-  endfunction
-
-  // From Run-Test/Idle or an Update state to Update-IR
-  function automatic void path_ir(inout tap_path_t path, input bit [3:0] instruction);
-    path_cycle(path, 1);
-    path_cycle(path, 1);
-    path_cycle(path, 0);
-    path_cycle(path, 0);
-    for (int i = 0; i < 4; i++) path_cycle(path, i == 3, instruction[i]);
-    path_cycle(path, 1);
-  endfunction
-
-  // From Run-Test/Idle or an Update state to Update-DR. The result is the
-  // cycle whose TDO sample holds bit 0 of the captured register.
-  function automatic int path_dr(inout tap_path_t path, input int length);
-    int first;
-    path_cycle(path, 1);
-    path_cycle(path, 0);
-    path_cycle(path, 0);
-    first = path.length;
-    for (int i = 0; i < length; i++) path_cycle(path, i == length - 1);
-    path_cycle(path, 1);
-    return first;
-  endfunction
-
-  function automatic void path_idle(inout tap_path_t path, input int count);
-    repeat (count) path_cycle(path, 0);
-  endfunction
 
   // Status copy on each path from an Update state to Capture-DR. Every path
   // ends in Run-Test/Idle, because TMS holds its last value between requests.
@@ -2737,6 +2945,7 @@ module rsm_top_tb;
     case (test_name)
       "workload": limit_ns = 60000;
       "mbist":    limit_ns = 160000;
+      "resets":   limit_ns = 60000;
       "dr05":     limit_ns = 100000;
       "dr15":     limit_ns = 60000;
       "crafted":  limit_ns = 120000;

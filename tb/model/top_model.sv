@@ -529,8 +529,9 @@ package top_model_pkg;
         end
       end
 
-      // Close at the event limit, else evaluate at each multiple
-      if (read.event_count == event_limit) begin
+      // Close at or above the event limit, else evaluate at each multiple.
+      // The start event counts, so a limit of 0 or 1 closes the read at once.
+      if (read.event_count >= event_limit) begin
         command(read, COMMAND_CLOSE, cycle);
         read.open = 0;
         open_read.delete(read.channel);
