@@ -379,7 +379,8 @@ SCAN_CELLS     = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_EXCLUDE   = --exclude '*sync*stage1*' --exclude '*sync*stage2*' --exclude 'u_jtag_tap.*'
 
 SCAN_COUNTS_map_engine   = --own 16 --partition-level
-SCAN_COUNTS_rsm_top      = --own 8 --through 64 --partition $(BUILD)/map_engine/scan_chains.txt
+SCAN_COUNTS_rsm_top      = --own 8 --through 64 --partition $(BUILD)/map_engine/scan_chains.txt \
+                           --block-lef $(BLOCK_VIEWS)/map_engine.lef
 SCAN_MODELS_map_engine   = tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
 SCAN_MODELS_rsm_top      = $(SCAN_MODELS_map_engine) tb/models/fakeram7_256x256.sv tb/models/fakeram7_2048x39.sv
 SCAN_NETLISTS_map_engine = $(SCAN_DIR)/map_engine.v

@@ -155,7 +155,8 @@ and the chain description and fails unless all of the following hold:
 * a lockup latch of the right phase sits at every change of clock root or
   edge and at every partition chain port;
 * each chain through a partition ends in one rising-edge flop within 20 um of
-  its ``scan_out`` port;
+  the partition's ``scan_out`` pin, which the check takes from the
+  partition's abstract;
 * every scan flop of the layout is in exactly one chain, and every SE pin is
   reached from ``scan_en`` through a tree of buffers and inverters, without
   inversion, with no net driving more than 64 pins.

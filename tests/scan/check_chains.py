@@ -16,7 +16,8 @@ from chains import DescriptionError, read_chains  # noqa: E402
 # Chain lengths inside one group may differ by this share of the longest.
 LENGTH_SPREAD = 0.02
 
-# A chain-end flop counts as beside its scan_out port within this distance.
+# A chain-end flop counts as beside the partition's scan_out pin within this
+# distance.
 END_FLOP_DISTANCE_UM = 20.0
 
 # No net of the scan_en tree may drive more pins than this.
@@ -30,6 +31,37 @@ def plain(name):
 
 
 # -----------------------------------------------------------------------------
+# Partition abstract
+# -----------------------------------------------------------------------------
+
+# Outline and pin centres of a partition's LEF, in um from its origin
+def read_block_lef(path):
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(r"^MACRO (\S+)$", text, re.M)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    if macro is None or size is None:
+        raise ValueError(f"{path}: no MACRO or SIZE line")
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)
+        if rect:
+            x1, y1, x2, y2 = (float(value) for value in rect.groups())
+            pins[name] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    return macro.group(1), {"width": float(size.group(1)), "height": float(size.group(2)), "pins": pins}
+
+
+# Pin centre in the die, for the orientations that a partition may take
+def block_pin_place(origin, orient, block, pin):
+    x, y = block["pins"][pin]
+    width, height = block["width"], block["height"]
+    local = {"N": (x, y), "FN": (width - x, y), "S": (width - x, height - y), "FS": (x, height - y)}
+    if orient not in local:
+        raise ValueError(f"partition orientation {orient} is not handled")
+    return origin[0] + local[orient][0], origin[1] + local[orient][1]
+
+
+# -----------------------------------------------------------------------------
 # DEF
 # -----------------------------------------------------------------------------
 
@@ -37,6 +69,7 @@ class Layout:
     def __init__(self, path):
         self.masters = {}
         self.places = {}
+        self.orients = {}
         self.ports = {}
         self.nets = {}
         self.pin_net = {}
@@ -67,9 +100,10 @@ class Layout:
                 raise ValueError(f"cannot read component '{statement.strip()[:80]}'")
             name = plain(words[1])
             self.masters[name] = words[2]
-            match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
+            match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", statement)
             if match:
                 self.places[name] = (int(match.group(1)) / self.dbu, int(match.group(2)) / self.dbu)
+                self.orients[name] = match.group(3)
 
     def _pins(self, body):
         for statement in body.split(";"):
@@ -165,11 +199,12 @@ class Layout:
 # -----------------------------------------------------------------------------
 
 class Checker:
-    def __init__(self, layout, description, partitions, excluded):
+    def __init__(self, layout, description, partitions, excluded, blocks):
         self.layout = layout
         self.description = description
         self.partitions = partitions
         self.excluded = excluded
+        self.blocks = blocks
         self.failures = []
         self.passes = 0
 
@@ -329,15 +364,23 @@ class Checker:
 
         # The top's chain-end flops of DR-08
         if elements[0]["kind"] == "block":
+            block = elements[0]
             end = elements[-1]
             self.expect(len(elements) == 2 and end["kind"] == "flop" and end["edge"] == "rise",
-                        f"chain {number}: does not end in one rising-edge flop after {elements[0]['name']}")
+                        f"chain {number}: does not end in one rising-edge flop after {block['name']}")
             place = self.layout.places.get(end["name"])
-            port = self.layout.ports.get(chain["scan_out"])
-            if self.expect(place is not None and port is not None, f"chain {number}: {end['name']} or its port is not placed"):
-                distance = abs(place[0] - port[0]) + abs(place[1] - port[1])
+            origin = self.layout.places.get(block["name"])
+            abstract = self.blocks.get(block["master"])
+            pin = f"scan_out[{block['chain']}]"
+            if not self.expect(abstract is not None and pin in abstract["pins"],
+                               f"chain {number}: no abstract of {block['master']} with pin {pin}"):
+                return
+            if self.expect(place is not None and origin is not None,
+                           f"chain {number}: {end['name']} or {block['name']} is not placed"):
+                pin_x, pin_y = block_pin_place(origin, self.layout.orients[block["name"]], abstract, pin)
+                distance = abs(place[0] - pin_x) + abs(place[1] - pin_y)
                 self.expect(distance <= END_FLOP_DISTANCE_UM,
-                            f"chain {number}: {end['name']} is {distance:.1f} um from {chain['scan_out']}")
+                            f"chain {number}: {end['name']} is {distance:.1f} um from {block['name']}/{pin}")
 
     # Every scan flop of the layout is in exactly one chain.
     def coverage(self):
@@ -388,6 +431,7 @@ def main():
     parser.add_argument("--through", type=int, default=0, help="chains through partitions")
     parser.add_argument("--partition", action="append", default=[], help="chain description of a partition")
     parser.add_argument("--partition-level", action="store_true", help="chain ports need lockup latches")
+    parser.add_argument("--block-lef", action="append", default=[], help="abstract of a partition")
     parser.add_argument("--exclude", action="append", default=[], help="instances that scan leaves out")
     arguments = parser.parse_args()
 
@@ -398,6 +442,7 @@ def main():
             inner = read_chains(path)
             partitions[inner["level"]] = inner
         layout = Layout(arguments.def_file)
+        blocks = dict(read_block_lef(path) for path in arguments.block_lef)
     except (OSError, ValueError, DescriptionError) as error:
         print(f"scan check: cannot run: {error}")
         return 1
@@ -408,7 +453,7 @@ def main():
             element["name"] = plain(element["name"])
 
     print(f"scan check {description['level']}: {arguments.def_file}")
-    checker = Checker(layout, description, partitions, arguments.exclude)
+    checker = Checker(layout, description, partitions, arguments.exclude, blocks)
     own_chains, through_chains = checker.counts(arguments.own, arguments.through)
     checker.lengths(own_chains, "own chains")
     checker.lengths(through_chains, "chains through partitions")
