@@ -48,9 +48,13 @@ block's pins. The block is signed off with the rising edges of both clocks
 aligned at its pins and no allowance beyond the clock uncertainty. The AXI
 port budget is timed on ``axi_clk`` alone. A phase error between the two
 clocks moves only the register paths between the ``clk`` and ``axi_clk``
-domains, and the slack of those paths in the top's sign-off run,
-{{SS_CROSSING_PS}} ps at SS and {{FF_CROSSING_PS}} ps at FF, is the phase
-error that the chip may add. ``tck`` is asynchronous. ``scan_clk``
+domains. In the top's sign-off run of the build of commit 6a2bcf6 (run
+record ``reset-start-scan``) the worst of those paths has 23.3 ps of setup
+slack at SS (``axi_clk`` to ``clk``) and 34.9 ps of hold slack at FF
+(``clk`` to ``axi_clk``), which is the phase error that the chip may add.
+The project's flat timing of the same build, on the flow's parasitics,
+reads 13.3 and 29.4 ps for the same checks, so a phase error under 13 ps
+holds in both. ``tck`` is asynchronous. ``scan_clk``
 drives both clock trees when ``test_mode`` is 1.
 
 3 Resets

@@ -404,10 +404,10 @@ Mode        Clocks                     Timed
 =========== ========================== ==================================================
 ``func``    ``clk``, ``axi_clk``,      every functional path and port budget
             ``tck``
-``shift``   ``scan_clk``, ``tck``      ``scan_en`` 1, chains, every port at 2.5 ns except
-                                       the TAP
-``capture`` ``scan_clk``, ``tck``      ``scan_en`` 0, functional paths at 200 MHz, every
-                                       port at 2.5 ns except the TAP
+``shift``   ``scan_clk``, ``tck``      chains and functional paths at 200 MHz, ``scan_en``
+                                       and every other port at 2.5 ns except the TAP
+``capture`` ``scan_clk``, ``tck``      as ``shift``, since ``scan_en`` is timed as an
+                                       input, not held
 ``mbist``   ``clk``, ``axi_clk``,      memory wrappers in test mode, functional port
             ``tck``                    budgets
 =========== ========================== ==================================================

@@ -104,8 +104,10 @@ Each chain through a partition ends in an ``SDFHx1_ASAP7_75t_R`` named
 ``scan_chain<n>_end``, counted in the chain's length. It is clocked from the
 net on the partition's clock pin, its SI and D read the partition's
 ``scan_out`` pin, its SE is on ``scan_en``, and its QN drives the ``scan_out``
-port through the buffer that the RTL ties low. It is created at the port, and
-after legalisation all 64 lie within 6.2 um of their ports.
+port through the buffer that the RTL ties low. It is created at the
+partition's ``scan_out`` pin, so the half-cycle path from the partition's
+falling-edge lockup latch stays short and the wire to the port has the
+whole cycle.
 
 5 Chain description
 ===================
@@ -172,36 +174,32 @@ inverted by its parity. The kit models only its RVT cells, so run-time copies
 are made for each flavour under ``build/scan/cells``, with one tick of delay
 on register and latch outputs to avoid zero-delay races.
 
-The results below are from the placement checkpoints of both levels built on
-commit 48f1bf1 with the stitch added, the partition holding 15,248 scan flops.
+The results below are from the placement checkpoints of the build of
+commit 6a2bcf6 (``make scan-check``).
 
 ============================= ===================== ==========================================
 Check                         Level                 Result
 ============================= ===================== ==========================================
-Chain check                   ``map_engine``        137,656 items passed, 0 failed
-Chain check                   ``rsm_top``           128,322 items passed, 0 failed
+Chain check                   ``map_engine``        136,855 items passed, 0 failed
+Chain check                   ``rsm_top``           129,687 items passed, 0 failed
 Shift simulation              ``map_engine``        16 chains passed, 0 failed
 Shift simulation              ``rsm_top``           72 chains passed, 0 failed
 ============================= ===================== ==========================================
 
-The measured chains are listed below. Wire is the Manhattan length between
-consecutive element centres from port to port, before legalisation.
+The measured chains are listed below.
 
-======================= ======== ======== ======== ===================
-Chains                  Length   Parity   Latches  Wire per chain (um)
-======================= ======== ======== ======== ===================
-``map_engine`` 0 to 15  953      1        2        1,647 to 2,003
-``rsm_top`` 0, 2, 7     1,758    0        0 or 1   3,369 to 4,543
-``rsm_top`` 1, 3 to 6   1,759    1        0 or 1   3,224 to 4,580
-``rsm_top`` 8 to 71     954      0        0        228 to 856
-======================= ======== ======== ======== ===================
+======================= ======== ======== ========
+Chains                  Length   Parity   Latches
+======================= ======== ======== ========
+``map_engine`` 0 to 15  947, 948 1, 0     2
+``rsm_top`` 0 to 7      1,777    1        0 or 1
+``rsm_top`` 8 to 71     948, 949 0, 1     0
+======================= ======== ======== ========
 
-The top's own chains 0, 3, 5 and 6 hold one latch each, where they move from
-the core to the AXI clock tree. The partition holds 32 latches, and the top
-holds 4 latches of its own and 64 chain-end flops. The ``scan_en`` tree took
-1,985 buffers and inverters in the partition (at most 46 pins a net) and 717
-in the top (at most 41), because the flow constraints time ``scan_en`` at the
-core rate.
+The top's own chains 0 and 2 hold one latch each, where they move from the
+core to the AXI clock tree. The partition holds 32 latches, and the top
+holds 2 latches of its own and 64 chain-end flops. The ``scan_en`` tree took
+852 buffers and inverters in the top (at most 33 pins a net).
 
 ``make scan-check-fault`` makes three bad copies of the partition's chains in
 ``build/scan/faults`` and passes only if each is caught. Each fault sits at the
@@ -215,11 +213,26 @@ SI of a flop of chain 3 cut in the DEF          chain check      that SI is not 
 a flop of chain 3 bypassed in the netlist       shift simulation 61 of 129 bits wrong at the recorded length
 =============================================== ================ ===========================================
 
-Both checks were also run by hand on the partition's clock-tree checkpoint,
-where the chain check passed through the clock tree's inverters and buffers
-and all 16 chains shifted. Both targets take about 10 s at 4 threads. The stitch itself takes under a
-second inside the placement stage, which ran 33 s for the partition and 27 s
-for the top.
+6.1 Scan enable timing
+----------------------
+
+``scan_en`` is not held in the scan modes. Sign-off times it as a tester
+input on ``scan_clk`` in shift and capture, at 2.5 ns at the top's port and
+3.0 ns at the partition's pin, so its trees must settle at every SE pin
+within the rest of the 5 ns period between the last shift edge and the
+capture edge. The slack of those paths in the sign-off runs of the build of
+commit 6a2bcf6 is listed below.
+
+=============== ====================== ====================== =======================
+Level           Arrival at the pin     Setup slack, SS        Hold slack, FF
+=============== ====================== ====================== =======================
+``map_engine``  3.0 ns                 +1,633 ps              +35 ps
+``rsm_top``     2.5 ns at the port     +868 ps                +42 ps
+=============== ====================== ====================== =======================
+
+The TAP's status copy is in the top's chains and changes at every
+``scan_clk`` edge, so the tester must hold ``trst_n`` low while it shifts
+and captures, which keeps the TAP in Test-Logic-Reset.
 
 7 Sign-off entries
 ==================
