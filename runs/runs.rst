@@ -21,7 +21,9 @@ runs is given in brackets where it was kept. The record that explains each
 group of rows is named in the first column (``clock-balance`` is the record
 ``partition-clock-balance``, ``cell-padding`` the record
 ``top-cell-padding``, ``sram-rails`` the record ``top-sram-rails`` and
-``restart`` the record ``read-table-restart``).
+``restart`` the record ``read-table-restart`` and ``reset-scan`` the record
+``reset-start-scan``). The row "scan ports south" stopped in the stitch on
+clock inverters that it did not yet follow.
 
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 Run                                      Level       Reached    WNS       TNS        Hold WNS  Overflow DRC   Cell area  Util %
@@ -80,6 +82,9 @@ cell-padding: SRAM rail feed, d14dc40    rsm_top     10_gds     +0.6      0     
 cell-padding: setup margin 5 ps          rsm_top     10_gds     +1.5      0          +11.0     1        0     10,354.2   82.3
 sram-rails: grid after placement         rsm_top     10_gds     +2.1      0          +8.4      1        0     10,213.3   82.2
 restart: read table, 5f4efaa             rsm_top     10_gds     +0.4      0          +10.5     3        0     10,650.5   82.4
+reset-scan: final, 6a2bcf6               map_engine  10_gds     0.0       0          +12.4     1        0     13,017.1   66.2
+reset-scan: scan ports south, 6a2bcf6    rsm_top     5_place    —         —          —         —        —     —          —
+reset-scan: final, 6a2bcf6               rsm_top     10_gds     +1.2      0          +12.5     2        0     10,472.6   82.3
 ======================================== =========== ========== ========= ========== ========= ======== ===== ========== =======
 
 The placement rows are as the committed placement reports give them, before
