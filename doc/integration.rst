@@ -68,15 +68,13 @@ reset. ``trst_n`` must be low at power-up, as IEEE 1149.1 requires.
 4 Placement and power
 =====================
 
-The block is placed unrotated. The event stream and refill ports and the
-scan ports of chains 8 to 39 (``scan_in[8]`` to ``scan_in[39]`` and
-``scan_out[8]`` to ``scan_out[39]``) lie on its north edge, every other port
-on its south edge. A 40 x 40 um site in the south
-half of the block's spine is kept free of cells and of routing on M1 to M7 for
-the chip's process and thermal monitor, and the two bump sites above it belong
-to the monitor. The block's grid ends on M9 straps under a 50 um bump grid
-that alternates VDD and VSS. The block routes signals up to M7, so the chip
-may route over it on M8 and M9 only along the power straps' free tracks.
+The block is placed unrotated. The event stream and refill ports lie on its
+north edge, and every other port on its south edge. A 40 x 40 um site in the
+south half of the block's spine is kept free of cells and of routing on M1 to
+M7 for the chip's process and thermal monitor, and the two bump sites above it
+belong to the monitor. The block's grid ends on M9 straps under a 50 um bump
+grid that alternates VDD and VSS. The block routes signals up to M7, so the
+chip may route over it on M8 and M9 only along the power straps' free tracks.
 
 5 Test
 ======
