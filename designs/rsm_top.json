@@ -83,7 +83,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=mbist +directory_faults",
+      "+test=mbist +directory_faults +position_faults=5",
       "+test=regs",
       "+test=refill",
       "+test=resets",

@@ -782,7 +782,10 @@ Run                 Stimulus and checks                                         
                     with run numbers 1 to 4, and memories at zero afterwards. With
                     ``+directory_faults`` both directory models corrupt the last read
                     of the fourth run, which must set fail map bits 0 and 1 and the
-                    fail flag.
+                    fail flag. With ``+position_faults=5`` the position-list model of
+                    ``g_pos[5]`` corrupts the last read of its row 255 in the fourth
+                    run, which must set fail map bit 7 and no other position-list
+                    bit.
 ``regs``            Every register, refused and unlisted writes, strobes other than
                     4'b1111, IDCODE, BYPASS and unlisted instructions
 ``refill``          A full index image, beats while not armed, arming during a         DR-07

@@ -45,8 +45,9 @@ module rsm_top_tb;
   localparam bit [3:0]  IR_MBIST_STATUS  = 4'b1001;
   localparam bit [3:0]  IR_BYPASS        = 4'b1111;
 
-  // Ten cycles past the opening of the directory models' fault window
-  localparam longint    DIRECTORY_FAULT_FROM = 140010;
+  // Ten cycles past the opening of the directory and position-list models'
+  // fault windows
+  localparam longint    MACRO_FAULT_FROM = 140010;
 
   localparam int        STATUS_INDEX_VALID = 0;
   localparam int        STATUS_ARMED       = 1;
@@ -1212,6 +1213,19 @@ module rsm_top_tb;
   // Test: mbist
   // ===========================================================================
 
+  // Fail map of the fourth run: bits 0 and 1 for the directory models'
+  // faults, bit 2 + N for position-list model N
+  function automatic bit [81:0] fourth_fail_map();
+    bit [81:0] map;
+    int        faulty_macro;
+    map = $test$plusargs("directory_faults") ? 82'b11 : 82'b0;
+    if ($value$plusargs("position_faults=%d", faulty_macro)) begin
+      if (faulty_macro < 0 || faulty_macro > 7) fail($sformatf("+position_faults=%0d names no position-list macro", faulty_macro));
+      else map[2 + faulty_macro] = 1'b1;
+    end
+    return map;
+  endfunction
+
   task automatic test_mbist();
     bit [31:0] data;
     bit [87:0] status;
@@ -1257,16 +1271,18 @@ module rsm_top_tb;
 
     // Third and fourth runs from AXI, numbered alike on both sides. With
     // +directory_faults both directory models corrupt the last read of the
-    // fourth run, which must still reach the fail map. Writes are untouched,
-    // so the memories end at zero all the same.
+    // fourth run, and with +position_faults=N the position-list model N
+    // corrupts the last read of its row 255 in that run. Each must still
+    // reach the fail map, at bits 0 and 1 and at bit 2 + N. Writes are
+    // untouched, so the memories end at zero all the same.
     for (int run_number = 3; run_number <= 4; run_number++) begin
       bit        faulty;
       bit [81:0] fail_map;
-      faulty   = run_number == 4 && $test$plusargs("directory_faults");
-      fail_map = faulty ? 82'b11 : 82'b0;
+      fail_map = run_number == 4 ? fourth_fail_map() : 82'b0;
+      faulty   = fail_map != 0;
       if (faulty) begin
-        if (cycle >= DIRECTORY_FAULT_FROM) fail($sformatf("fourth memory test starts in cycle %0d, after the directory fault window opens", cycle));
-        while (cycle < DIRECTORY_FAULT_FROM) @(posedge clk);
+        if (cycle >= MACRO_FAULT_FROM) fail($sformatf("fourth memory test starts in cycle %0d, after the macro fault windows open", cycle));
+        while (cycle < MACRO_FAULT_FROM) @(posedge clk);
       end
       reg_write(REG_MBIST_CTRL, 1);
       reg_expect(REG_MBIST_STATUS, {24'd0, 4'(run_number), 4'h1}, 32'hF7);
@@ -1290,8 +1306,8 @@ module rsm_top_tb;
       bit [127:0] out;
       int         first;
       int         release_edges;
-      bit         faulty = $test$plusargs("directory_faults");
-      bit [87:0]  fourth = {faulty ? 82'b11 : 82'b0, faulty, 1'b1, 4'd4};
+      bit [81:0]  fourth_map = fourth_fail_map();
+      bit [87:0]  fourth = {fourth_map, fourth_map != 0, 1'b1, 4'd4};
 
       path = '{0, '0, '0};
       path_ir(path, IR_MBIST_STATUS);
