@@ -12,7 +12,8 @@ module fakeram7_256x256 (
 );
 
   // With +position_faults=N, the tenth read of row 255 from cycle 140,000
-  // on returns bit 0 set, in the model under g_pos[N] only. In the top
+  // on returns bit 0 set, in the model whose path holds g_pos[N] only (the
+  // RTL's g_pos[N].u_sram, a flattened netlist's u_g_pos[N]). In the top
   // testbench's memory test that is the last read of row 255 in the run
   // that starts after that cycle (up r0 of the all-zeros background).
   localparam int FAULT_FROM = 140000;
@@ -45,7 +46,7 @@ module fakeram7_256x256 (
   initial begin
     int faulty_macro;
     faults_enabled  = $value$plusargs("position_faults=%d", faulty_macro) &&
-                      path_holds($sformatf("%m"), $sformatf(".g_pos[%0d].", faulty_macro));
+                      path_holds($sformatf("%m"), $sformatf("g_pos[%0d].", faulty_macro));
     fault_row_reads = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.7143;
