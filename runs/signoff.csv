@@ -29,7 +29,7 @@ rsm_top,exceptions,23
 rsm_top,hold_slack_ns,0.008932
 rsm_top,max_delays_ns,12.1429
 rsm_top,period_ns,0.7143
-rsm_top,power_mw,573.221
+rsm_top,power_mw,573.219
 rsm_top,setup_slack_ns,0.018638
 rsm_top,synth_cells,54747
 rsm_top,timed_endpoints,157908
