@@ -142,6 +142,10 @@ aec3404 (same command), from 07:21 to 08:22 (3,657 s), and ended with
 ``build/signoff/map_engine`` now holds that run. Both levels of the build
 of commit aec3404 are so signed off with this bench.
 
+``.ci/run`` on a clean clone of commit 4944b12, with an empty home folder,
+``THREADS=4`` and ``SIGNOFF_JOBS=4``, ran from 08:23 to 09:22 and ended
+with ``19 passed, 0 failed``.
+
 5 Open
 ======
 
